@@ -1,0 +1,235 @@
+VCE interface
+=============
+
+This document gives what you see at the ports and registers of vce: every
+port, every register, the timing of each interface and the outcome wherever
+two requests can meet on one address or resource. The arithmetic behind the
+estimates is in :doc:`specification`.
+
+Ports
+-----
+
+North edge
+~~~~~~~~~~
+
+All north-edge ports are timed on clk_core, except the AHB-Lite ports, which
+are timed on hclk. Every input meets a flip-flop with at most one gate between
+them, and every output comes straight from a flip-flop.
+
+Estimate egress, to the precoder:
+
+===============  ====  =====  ================================================
+Port             Dir   Width  Meaning
+===============  ====  =====  ================================================
+est_data         out   48     two estimates, see the specification
+est_tag          out   16     pair, window tone, victim, period, last, sat
+est_valid        out   1      est_data and est_tag hold a beat
+est_ready        in    1      the precoder takes the beat
+===============  ====  =====  ================================================
+
+Error ingress, from the error collector:
+
+===============  ====  =====  ================================================
+Port             Dir   Width  Meaning
+===============  ====  =====  ================================================
+err_data         in    128    eight complex samples, sample i in bits
+                              16i+15:16i as {imaginary[7:0], real[7:0]}
+err_victim       in    4      victim line v
+err_tone         in    2      tone group: window tones 8 err_tone to
+                              8 err_tone + 7
+err_sym          in    5      sync symbol s within the pilot period
+err_scale        in    3      left shift of the samples, constant in a report
+err_last         in    1      last beat of a report
+err_valid        in    1      the collector offers a beat
+err_ready        out   1      the block takes the beat
+===============  ====  =====  ================================================
+
+AHB-Lite, from the fabric, on hclk:
+
+================  ====  =====  ===============================================
+Port              Dir   Width  Meaning
+================  ====  =====  ===============================================
+ahb_sel           in    1      HSELx
+ahb_addr          in    12     HADDR[11:0]
+ahb_trans         in    2      HTRANS
+ahb_write         in    1      HWRITE
+ahb_size          in    3      HSIZE; only 3'b010 (word) is accepted
+ahb_burst         in    3      HBURST; not used, bursts are taken beat by beat
+ahb_prot          in    4      HPROT; not used
+ahb_mastlock      in    1      HMASTLOCK; not used
+ahb_ready         in    1      HREADY
+ahb_wdata         in    32     HWDATA
+ahb_rdata         out   32     HRDATA
+ahb_readyout      out   1      HREADYOUT
+ahb_resp          out   1      HRESP (0 OKAY, 1 ERROR)
+ahb_irq           out   1      interrupt, level, high while an enabled
+                               IRQ_STATUS bit is set
+================  ====  =====  ===============================================
+
+West edge
+~~~~~~~~~
+
+==============  ====  =====  =================================================
+Port            Dir   Width  Meaning
+==============  ====  =====  =================================================
+clk_core        in    1      core clock, 120 MHz
+hclk            in    1      AHB-Lite clock, 50 MHz
+rst_core_n      in    1      clk_core domain reset, asynchronous, low active
+hresetn         in    1      hclk domain reset, low active, released
+                             synchronously to hclk
+scan_en         in    1      scan shift enable
+scan_mode       in    1      scan test mode
+scan_in         in    8      scan chain inputs
+scan_out        out   8      scan chain outputs
+bist_en         in    1      request the SRAMs for BIST
+bist_ready      out   1      the SRAMs are under BIST control
+bist_sel        in    3      bank selected for BIST accesses
+bist_men        in    1      BIST memory enable
+bist_wen        in    1      BIST write enable
+bist_ren        in    1      BIST read enable
+bist_addr       in    9      BIST word address
+bist_din        in    8      BIST write background, repeated eight times
+bist_bm         in    8      BIST bit mask, repeated eight times
+bist_dout       out   64     BIST read data
+==============  ====  =====  =================================================
+
+The south and east edges have no pins. bist_ready is an addition to the plan's
+port list. Without it the BIST controller cannot tell when the SRAMs have been
+handed over.
+
+Pin order
+~~~~~~~~~
+
+The north-edge pins follow the port lists of the three neighbors above the
+block, west to east: the precoder's estimate input, the error collector's
+output and the fabric's AHB-Lite slave port. The lists are kept as data in
+``flow/neighbors/``, one port or bus bit a line in the neighbor's order, and
+``flow/pins.tcl`` places the pins from them. At least 70 free pin slots are left
+at the east end of the north edge for the ECO.
+
+Valid/ready interfaces
+----------------------
+
+err_* and est_* are valid/ready interfaces on clk_core. A beat moves at a
+rising edge where valid and ready are both high. A source that raises valid
+keeps it and its data unchanged until the beat moves. The block's est_valid
+obeys this, and the block accepts err_valid that does.
+
+err_ready is low while rst_core_n or its synchronizer holds the clk_core domain
+in reset, outside ACCUM, and in the cycle after every accepted beat. est_valid
+is low in reset and outside a pass.
+
+BIST port
+---------
+
+The BIST port is synchronous to clk_core. Requests are sampled on every rising
+edge while bist_ready is high. A request with bist_men and bist_wen high
+writes bist_din repeated eight times, under bist_bm repeated eight times, to
+word bist_addr of bank bist_sel. A request with bist_men and bist_ren high
+reads that word, and the word appears on bist_dout six cycles after the edge
+that sampled the request. Requests sampled while bist_ready is low are
+ignored.
+
+Registers
+---------
+
+The registers are reached through the AHB-Lite port. Addresses are byte
+addresses, every register is 32 bits wide, and only word accesses
+(ahb_size = 3'b010) are accepted. Bits not listed read as zero and ignore
+writes. Addresses not listed read as zero and ignore writes, with an OKAY
+response. "Datapath" registers can be written only in IDLE; a write to one in
+any other state gets an ERROR response and changes nothing.
+
+============  =========  ====  ========  =====================================
+Address       Name       Kind  Reset     Fields
+============  =========  ====  ========  =====================================
+0x000         CAP        RO    see text  3:0 lanes (LANES), 7:4 banks (8),
+                                         12:8 lines (16)
+0x004         CMD        WO    0         0 START, 1 END (write 1 to issue;
+                                         reads 0)
+0x008         STATUS     RO    0         2:0 state, 3 pilot table valid,
+                                         4 bist_ready
+0x00C         IRQ_STATUS W1C   0         0 done (a pass ended), 1 abort
+                                         (BIST aborted a period)
+0x010         IRQ_ENABLE RW    0         1:0 enables for IRQ_STATUS
+0x014         REPORTS    RW D  0x200     9:0 reports per period
+0x018         WINDOW     RW D  0         11:0 start tone, 18:16 log2 of
+                                         the decimation D
+0x01C         COUNT      RO    0         9:0 reports accepted in this
+                                         period, 17:16 period number mod 4
+0x100 + 4d    SEED d     RW D  d + 1     10:0 scrambler seed of line d
+0x140 + 4d    ROW d      RW D  d         4:0 Walsh-Hadamard row of line d
+0x180 + 4d    RECIP d    RW D  0x0080    15:0 reciprocal pilot power of
+                                         line d, 12 fraction bits
+============  =========  ====  ========  =====================================
+
+"RW D" marks the datapath registers. d runs from 0 to 15.
+
+Writing 1 to an IRQ_STATUS bit clears it. A bit that is set by the hardware in
+the same cycle as a clearing write stays set. ahb_irq follows
+(IRQ_STATUS & IRQ_ENABLE) != 0 through a synchronizer into hclk, so it changes
+two to three hclk cycles after the register.
+
+AHB-Lite timing
+~~~~~~~~~~~~~~~
+
+The slave takes an address phase when ahb_sel, ahb_trans[1] and ahb_ready are
+high. Every access then waits in the data phase, with ahb_readyout low, while
+the bridge carries it into clk_core and back, which takes about 3 hclk and 3
+clk_core cycles. An OKAY read returns the register in ahb_rdata in the last
+cycle of the data phase. An ERROR response takes two cycles, with ahb_resp high
+in both and ahb_readyout low in the first. IDLE and BUSY transfers get a
+zero-wait OKAY. ahb_readyout is high during hresetn.
+
+ERROR is returned for:
+
+- an access with ahb_size other than 3'b010, without a bridge request;
+- a write to a datapath register outside IDLE;
+- any access while the clk_core domain is in reset, as seen through the
+  synchronizer in hclk, without a bridge request;
+- an access pending in the bridge when the clk_core domain enters reset.
+
+Colliding requests
+------------------
+
+===============================  ============================================
+Case                             Outcome
+===============================  ============================================
+Datapath register write outside  ERROR; the register keeps its value.
+IDLE
+START outside IDLE, END outside  ignored, OKAY.
+ACCUM
+END in the middle of a report    takes effect on the edge that accepts the
+                                 report's err_last beat; no later beat enters
+                                 the period.
+The REPORTS-th report while      the ingress closes on the edge that accepts
+err_valid stays high             the report's err_last beat; err_ready is low
+                                 from the next cycle until the next period.
+One-beat report for the same     both are summed; the second reads the sums
+victim and tones right after     that the first wrote (no forwarding needed,
+another                          see the specification).
+bist_en rises during a beat      the beat's updates finish; the period is
+                                 aborted (count and a pending END cleared,
+                                 IRQ_STATUS.abort set); bist_ready rises once
+                                 the banks are idle.
+bist_en rises during the pass    the pass finishes and every beat is sent;
+                                 bist_ready rises after it.
+bist_en rises during a sweep     the sweep finishes first.
+bist_en falls                    bist_ready falls in the next cycle; a clear
+                                 sweep runs; the estimator is then stopped in
+                                 IDLE until a START.
+rst_core_n during an AHB access  the access ends with ERROR. If the core had
+                                 already done it, the register is reset
+                                 anyway.
+hresetn during an AHB access     the fabric's access is abandoned. A write
+                                 whose request the core had already seen is
+                                 done exactly once, with the held address and
+                                 data; otherwise nothing is written.
+Access in the first hclk cycle   taken normally: the slave is out of reset in
+after hresetn                    that cycle.
+Access in the first hclk cycle   ERROR until the core's released reset has
+after rst_core_n                 passed the synchronizer in hclk (two hclk
+                                 edges), then normal.
+IRQ_STATUS clear in the cycle    the bit stays set.
+the hardware sets it
+===============================  ============================================
