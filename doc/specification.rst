@@ -241,7 +241,10 @@ after its read, so a word is read again at least 14 edges after its write.
 A one-beat report for the same victim and tones that follows at once therefore
 reads the updated sums. No read can overtake a write, and the block has no
 forwarding path. An assertion in vce_bank checks on every run that no SRAM
-read addresses a word whose write is still in flight.
+read addresses a word whose write is still in flight. With LANES = 1 the two
+updates of a word read it twice before either half is written, and each write
+carries only its own half under the bit mask, so there the rule holds per
+half word: no read uses a half whose write is in flight.
 
 Ingress timing
 ~~~~~~~~~~~~~~
@@ -310,6 +313,10 @@ A_MEN and A_BIST_MEN low in the cycle before and the cycle after A_BIST_EN
 changes. bist_ready is a register that is high exactly while the SRAMs accept
 BIST accesses. The BIST controller must wait for bist_ready before its first
 access.
+
+Because the bank registers a request before it reaches the SRAM, the
+sequencer keeps sram_quiet low in the cycle after the last maintenance or BIST
+request that a bank sampled, and bist_ready is low during the quiet cycles.
 
 A BIST access goes to the bank that bist_sel selects. bist_din and bist_bm are
 repeated eight times across the 64-bit word. A read's word appears on
