@@ -1,0 +1,16 @@
+# Team tools and their options
+
+THREADS := 4
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+synth_run = $(SYNTH_TOOL) --run-record $(1)/run.json $(SYNTH_SCRIPT)
+
+# Place and route, with OpenROAD's Tcl
+PNR_TOOL := laypnr
+pnr_run = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(1)/$(2).log $(3)
+
+# Simulation and equivalence
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
