@@ -1,0 +1,35 @@
+# Placement of vce
+
+source flow/setup.tcl
+source flow/scan.tcl
+set stage_out $::env(STAGE_OUT)
+
+read_views
+read_db $::env(FLOORPLAN_DB)
+read_constraints $::env(SDC_FUNC)
+set_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# Spread the cells once, then stitch the chains by place
+global_placement -density $place_density -pad_left 1 -pad_right 1
+stitch_scan_chains
+
+# Place again with the chains, timing-driven
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -incremental
+estimate_parasitics -placement
+repair_design
+adopt_loose_cells
+detailed_placement
+
+# Mend setup only, since hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+adopt_loose_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $stage_out/$design.odb
+write_def $stage_out/$design.def

@@ -1,0 +1,315 @@
+# Scan insertion of vce
+
+# Connect an instance pin to a net, by pin name
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+}
+
+# Swap every plain flop for its scan twin and tie the test enables to scan_en
+proc replace_scan_flops {} {
+  global scan_twin
+  set block [ord::get_db_block]
+  set scan_en [$block findNet scan_en]
+  if {$scan_en eq "NULL"} {
+    error "scan: no net scan_en"
+  }
+  set twin [dict create {*}$scan_twin]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $twin $name]} continue
+
+    # Note the connections, the place and the group of the old flop
+    set links {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend links [[$iterm getMTerm] getName] $net
+      }
+    }
+    set inst_name [$inst getName]
+    set group [$inst getGroup]
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+
+    # Build the scan flop under the same name
+    odb::dbInst_destroy $inst
+    set scan_master [[ord::get_db] findMaster [dict get $twin $name]]
+    set inst [odb::dbInst_create $block $scan_master $inst_name]
+    dict for {pin net} $links {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SCE] connect $scan_en
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+    if {$status ne "NONE"} {
+      $inst setLocation {*}$location
+      $inst setPlacementStatus $status
+    }
+    incr swapped
+  }
+
+  # Tie the clock gates' test enables to scan_en
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    connect_pin $inst SCE $scan_en
+    incr gates
+  }
+  remove_idle_ties
+  puts "scan: $swapped flops swapped, $gates clock gates on scan_en"
+}
+
+# Remove tie cells whose net has lost its loads
+proc remove_idle_ties {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set net [[lindex [$inst getITerms] end] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+# Follow a clock net back to its port through gates and buffers
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next NULL
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $pin in {CLK A}} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Order flops along a serpentine of horizontal strips of the given height
+proc serpentine {flops strip_height} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set strip [expr {int($y / $strip_height)}]
+    set along [expr {$strip % 2 ? -$x : $x}]
+    lappend keyed [list $strip $along $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Order a channel's flops out from its mouth along the lower half and back along the upper half
+proc channel_tour {flops mouth_x} {
+  set ys {}
+  foreach inst $flops {
+    lappend ys [lindex [$inst getLocation] 1]
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set out {}
+  set back {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $mouth_x)}]
+    if {$y < $middle} {
+      lappend out [list $distance $inst]
+    } else {
+      lappend back [list [expr {-$distance}] $inst]
+    }
+  }
+  set ordered {}
+  foreach entry [concat [lsort -real -index 0 $out] [lsort -real -index 0 $back]] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+# Order the clk_core flops so that no link crosses an SRAM
+# The tour climbs the middle column and turns into each channel where it passes its mouth,
+# pair 1 and pair 3 at the lower mouths, pair 0 and pair 2 at the upper ones.
+proc core_tour {flops} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strip_height [expr {round(60 * $dbu)}]
+  set in_channel [dict create]
+  set mouth_y [dict create]
+  foreach group [$block getGroups] {
+    if {![string match channel* [$group getName]]} continue
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set die [$block getDieArea]
+    set west [expr {[$box xMin] < [$die xMax] / 2}]
+    dict set mouth_y [$group getName] [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set mouth_x [$group getName] [expr {$west ? [$box xMax] : [$box xMin]}]
+  }
+  set channel_flops [dict create]
+  set rest {}
+  foreach inst $flops {
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [dict exists $mouth_y [$group getName]]} {
+      dict lappend channel_flops [$group getName] $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set lower_y [dict get $mouth_y channel1]
+  set upper_y [dict get $mouth_y channel0]
+  set bottom {}
+  set centre {}
+  set top {}
+  foreach inst $rest {
+    set y [lindex [$inst getLocation] 1]
+    if {$y < $lower_y} {
+      lappend bottom $inst
+    } elseif {$y < $upper_y} {
+      lappend centre $inst
+    } else {
+      lappend top $inst
+    }
+  }
+  set tour [serpentine $bottom $strip_height]
+  foreach channel {channel1 channel3} {
+    set tour [concat $tour [channel_tour [dict get $channel_flops $channel] [dict get $mouth_x $channel]]]
+  }
+  set tour [concat $tour [serpentine $centre $strip_height]]
+  foreach channel {channel0 channel2} {
+    set tour [concat $tour [channel_tour [dict get $channel_flops $channel] [dict get $mouth_x $channel]]]
+  }
+  return [concat $tour [serpentine $top $strip_height]]
+}
+
+# Tell whether a flop is the first stage of a synchronizer
+proc first_stage {inst domain_of} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    if {[dict exists $domain_of [$driver getName]] &&
+        [dict get $domain_of [$driver getName]] ne [dict get $domain_of [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move a flop that may not end a chain away from its end
+proc safe_end {chain domain_of} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {![first_stage [lindex $chain $index] $domain_of]} {
+      set last [lindex $chain $index]
+      return [concat [lreplace $chain $index $index] [list $last]]
+    }
+  }
+  error "scan: every flop of a chain is a synchronizer's first stage"
+}
+
+# Give a flop's output a net, which an unread flop may lack
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch the chains by place, seven of clk_core flops and one of hclk flops
+proc stitch_scan_chains {} {
+  global core_chains
+  set block [ord::get_db_block]
+  set domain_of [dict create]
+  set flops [dict create clk_core {} hclk {}]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set domain [clock_source [[$inst findITerm CLK] getNet]]
+    if {![dict exists $flops $domain]} {
+      error "scan: flop [$inst getName] is clocked from '$domain'"
+    }
+    dict lappend flops $domain $inst
+    dict set domain_of [$inst getName] $domain
+  }
+
+  # Cut the clk_core serpentine into balanced chains
+  set core [core_tour [dict get $flops clk_core]]
+  set total [llength $core]
+  set chains {}
+  set start 0
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $core_chains}]
+    lappend chains [safe_end [lrange $core $start [expr {$end - 1}]] $domain_of]
+    set start $end
+  }
+  lappend chains [safe_end [serpentine [dict get $flops hclk] [expr {round(60 * [$block getDbUnitsPerMicron])}]] $domain_of]
+
+  # Wire each chain from scan_in to scan_out
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set members [lindex $chains $chain]
+    set previous [$block findNet "scan_in\[$chain\]"]
+    foreach inst $members {
+      connect_pin $inst SCD $previous
+      set previous [output_net $inst]
+    }
+
+    # Drive scan_out from the last flop through the port's buffer
+    set port_net [$block findNet "scan_out\[$chain\]"]
+    set driver NULL
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      connect_pin $driver A $previous
+    } else {
+      if {$driver ne "NULL"} {
+        odb::dbInst_destroy $driver
+      }
+      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer$chain"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm X] connect $port_net
+    }
+    puts "scan: chain $chain, [dict get $domain_of [$inst getName]], [llength $members] flops"
+  }
+  remove_idle_ties
+}

@@ -1,0 +1,140 @@
+# Flow settings of vce
+
+set design vce
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Views
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lef $kit/sg13g2_sram/lef/$sram.lef
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Cells kept out of every step
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# Floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set target_utilization 0.54
+set aspect_ratio 2.0
+set core_margin_x 9.60
+set core_margin_y 7.56
+set halo_pin_edge 7.56
+set halo_side 10.08
+set pair_gap 7.56
+set channel_density 0.60
+set unit_density 0.45
+set mouth_track_pitch 0.42
+set mouth_track_share 0.35
+set band_min_height 120.0
+
+# Pins
+set north_pin_layer Metal4
+set west_pin_layer Metal3
+set north_pin_pitch 2.88
+set west_pin_pitch 1.68
+set north_group_gap 8
+set north_free_slots 70
+
+# Power grid
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_pitch 30.24
+set m5_strap_offset 5.04
+set tm1_strap_width 4.0
+set tm1_strap_pitch 75.6
+set tm1_strap_offset 18.9
+
+# Placement
+set place_density 0.62
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set layer_adjustment 0.3
+set timing_derate 0.05
+
+# Scan
+set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set core_chains 7
+
+# Read the kit and the SRAM
+proc read_views {} {
+  global tech_lef cell_lef sram_lef slow_libs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Read a mode's constraint files in order
+proc read_constraints {files} {
+  foreach file $files {
+    read_sdc $file
+  }
+}
+
+# Lay the routing tracks on the cell grid
+proc make_cell_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.24 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Give every stage the same parasitic estimate
+proc set_wire_values {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Find instances by name pattern, with either hierarchy separator
+proc find_insts {pattern} {
+  set found {}
+  set pattern [string map {/ .} $pattern]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {/ .} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Put cells that joined no group into the region where they stand
+# The legalizer keeps regions for their members alone, so a repair buffer left outside
+# the group of the channel that holds it would be thrown out of the channel.
+proc adopt_loose_cells {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach entry $boxes {
+      lassign $entry group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "regions: $adopted loose cells joined the region where they stand"
+}
