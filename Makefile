@@ -69,8 +69,7 @@ congestion: $(BUILD)/place/$(DESIGN).odb
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
-	    $(BUILD)/place/$(DESIGN).def
+	CHECK_DEF=$(BUILD)/place/$(DESIGN).def openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 	@tests/cases/check_floorplan_bad/run.sh $(BUILD)/place/$(DESIGN).def $(BUILD)/check_bad

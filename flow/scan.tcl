@@ -212,23 +212,38 @@ proc core_tour {flops} {
 }
 
 # Tell whether a flop is the first stage of a synchronizer
+# Its data comes from a tie (a reset synchronizer), from an asynchronous reset port,
+# or from a flop of the other clock, possibly through buffers.
 proc first_stage {inst domain_of} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
       return 1
     }
-    if {[dict exists $domain_of [$driver getName]] &&
-        [dict get $domain_of [$driver getName]] ne [dict get $domain_of [$inst getName]]} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in {rst_core_n hresetn}}]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
       return 1
     }
+    set cell [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $cell]} {
+      return 1
+    }
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    set name [$driver getName]
+    return [expr {[dict exists $domain_of $name] && [dict get $domain_of $name] ne [dict get $domain_of [$inst getName]]}]
   }
-  return 0
+  return 1
 }
 
 # Move a flop that may not end a chain away from its end

@@ -1,0 +1,391 @@
+# Floorplan and scan check of vce
+
+source flow/setup.tcl
+set failures 0
+set checked 0
+
+# Report one finding and count it
+proc verdict {ok item detail} {
+  global failures checked
+  incr checked
+  if {$ok} {
+    puts "check_floorplan: pass $item: $detail"
+  } else {
+    puts "check_floorplan: FAIL $item: $detail"
+    incr failures
+  }
+}
+
+# Read a neighbor's port list
+proc port_list {file} {
+  set handle [open $file]
+  set ports {}
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne ""} {
+      lappend ports [string trim $line]
+    }
+  }
+  close $handle
+  return $ports
+}
+
+# Find the driver of a net, as an instance pin or a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Follow a clock pin back to its port through buffers, inverters and clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_*gcp* $cell]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "$cell"
+    }
+    if {$net eq "NULL"} {
+      return "open"
+    }
+  }
+  return "too deep"
+}
+
+# Follow a data pin back through buffers and inverters to a flop, a port, a tie or logic
+proc data_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return open
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $cell]} {
+      return tie
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return open
+}
+
+# Find the scan inputs that a net reaches through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set cell [[$inst getMaster] getName]
+    if {$pin eq "SCD"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $cell] && $pin eq "A"} {
+      set next [[lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+      if {$next ne "NULL"} {
+        set found [concat $found [scan_loads $next]]
+      }
+    }
+  }
+  return $found
+}
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_x1 [expr {[$die xMax] / $dbu}]
+set die_y1 [expr {[$die yMax] / $dbu}]
+
+# Check the utilization at first placement
+# The core is sized for the target before any repair. Rounding the height to a row moves
+# the result by under 0.2 points, and the buffers of the first repairs add up to 2 points.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set target [expr {100.0 * $target_utilization}]
+verdict [expr {$utilization >= $target - 0.5 && $utilization <= $target + 2.5}] utilization \
+    [format "%.2f%% against %.0f%% (-0.5 to +2.5 points)" $utilization $target]
+
+# Check the outline's aspect
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict [expr {abs($aspect - $aspect_ratio) <= 0.05}] aspect [format "%.3f against %.1f" $aspect $aspect_ratio]
+
+# Check the SRAM count, columns, pairs and orientations
+verdict [expr {[llength $macros] == 8}] sram_count "[llength $macros] SRAMs"
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach bank {0 1 2 3 4 5 6 7} {
+  set inst [lindex [lmap m $macros {expr {[string match "u_bank$bank?u_sram?u_macro" [$m getName]] ? $m : [continue]}}] 0]
+  if {$inst eq ""} {
+    verdict 0 sram_bank$bank "no SRAM of bank $bank"
+    continue
+  }
+  set sram_box($bank) [$inst getBBox]
+  set orient($bank) [$inst getOrient]
+  set want [expr {$bank % 2 ? "MX" : "R0"}]
+  verdict [expr {$orient($bank) eq $want}] sram_bank$bank "orientation $orient($bank), expected $want"
+  set west [expr {[$sram_box($bank) xMax] < $middle}]
+  set want_west [expr {$bank < 4}]
+  verdict [expr {$west == $want_west}] sram_column$bank "bank $bank in the [expr {$west ? "west" : "east"}] column"
+}
+foreach {upper lower} {0 1 2 3 4 5 6 7} {
+  if {![info exists sram_box($upper)] || ![info exists sram_box($lower)]} continue
+  set gap [expr {([$sram_box($upper) yMin] - [$sram_box($lower) yMax]) / $dbu}]
+  verdict [expr {$gap > 0 && [$sram_box($upper) xMin] == [$sram_box($lower) xMin]}] pair$upper$lower \
+      [format "banks %d over %d, pin edges face a channel of %.2f um" $upper $lower $gap]
+}
+if {[info exists sram_box(0)] && [info exists sram_box(2)]} {
+  verdict [expr {[$sram_box(1) yMin] > [$sram_box(2) yMax] && [$sram_box(5) yMin] > [$sram_box(6) yMax]}] pair_order \
+      "pairs 0 and 2 above pairs 1 and 3"
+}
+
+# Check the halos around every SRAM
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} continue
+  set cell [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set pins_up [expr {[$macro getOrient] eq "MX"}]
+    set below [expr {round(($pins_up ? $pair_gap / 2.0 : $halo_pin_edge) * $dbu)}]
+    set above [expr {round(($pins_up ? $halo_pin_edge : $pair_gap / 2.0) * $dbu)}]
+    set side [expr {round($halo_side * $dbu)}]
+    if {[$cell xMax] > [$box xMin] - $side && [$cell xMin] < [$box xMax] + $side &&
+        [$cell yMax] > [$box yMin] - $below && [$cell yMin] < [$box yMax] + $above} {
+      incr intruders
+      if {$intruders <= 3} {
+        puts "check_floorplan: [$inst getName] lies in the halo of [$macro getName]"
+      }
+    }
+  }
+}
+verdict [expr {$intruders == 0}] halos "$intruders cells inside SRAM halos"
+
+# Check the pin sides and the north-edge order
+set north {}
+set sides [dict create north 0 south 0 east 0 west 0 unplaced 0]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+    dict incr sides unplaced
+    continue
+  }
+  set shape [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$shape getTechLayer] getName]
+  if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+    verdict 0 pin_layer "[$bterm getName] on $layer"
+  }
+  set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+  set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+  set distance [dict create north [expr {[$die yMax] - $y}] south [expr {$y - [$die yMin]}] \
+      east [expr {[$die xMax] - $x}] west [expr {$x - [$die xMin]}]]
+  set edge [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+  dict incr sides $edge
+  dict lappend edge_ports $edge [$bterm getName]
+  if {$edge eq "north"} {
+    lappend north [list $x [$bterm getName]]
+  }
+}
+verdict [expr {[dict get $sides south] == 0 && [dict get $sides east] == 0 && [dict get $sides unplaced] == 0}] \
+    pin_sides "north [dict get $sides north], west [dict get $sides west], south [dict get $sides south], east [dict get $sides east], unplaced [dict get $sides unplaced]"
+set expected [concat [port_list flow/neighbors/precoder.txt] [port_list flow/neighbors/error_collector.txt] \
+    [port_list flow/neighbors/fabric.txt]]
+set north [lsort -integer -index 0 $north]
+set actual [lmap entry $north {lindex $entry 1}]
+set first_difference -1
+for {set index 0} {$index < max([llength $expected], [llength $actual])} {incr index} {
+  if {[lindex $expected $index] ne [lindex $actual $index]} {
+    set first_difference $index
+    break
+  }
+}
+verdict [expr {$first_difference < 0}] north_order [expr {$first_difference < 0 ? "[llength $actual] pins in the neighbors' order" : \
+    "position $first_difference holds [lindex $actual $first_difference], expected [lindex $expected $first_difference]"}]
+set west_expected {clk_core hclk rst_core_n hresetn scan_en scan_mode bist_en bist_ready bist_men bist_wen bist_ren}
+set west_actual [expr {[dict exists $edge_ports west] ? [dict get $edge_ports west] : {}}]
+set missing [lmap port $west_expected {expr {$port in $west_actual ? [continue] : $port}}]
+set foreign [lmap port $west_actual {expr {[regexp {^(clk_core|hclk|rst_core_n|hresetn|scan_|bist_)} $port] ? [continue] : $port}}]
+verdict [expr {[llength $missing] == 0 && [llength $foreign] == 0}] west_ports "missing {$missing}, foreign {$foreign}"
+
+# Check the free slots at the east end of the north edge
+set last_x [expr {[lindex $north end 0] / $dbu}]
+set free_slots [expr {int(floor(($die_x1 - $core_margin_x - $last_x) / $north_pin_pitch))}]
+verdict [expr {$free_slots >= $north_free_slots}] free_slots "$free_slots slots of $north_pin_pitch um east of the last pin, at least $north_free_slots"
+
+# Check that every flop is a scan flop, clocked from a port
+set flops {}
+set domain [dict create]
+set plain 0
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_df} $cell]} {
+    incr plain
+  }
+  if {[regexp {^sg13g2_sdf} $cell]} {
+    lappend flops $inst
+    dict set domain $inst [clock_port [[$inst findITerm CLK] getNet]]
+  }
+}
+verdict [expr {$plain == 0}] scan_flops "[llength $flops] scan flops, $plain plain flops"
+
+# Trace the eight chains from scan_in to scan_out
+set visited [dict create]
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [$block findNet "scan_in\[$chain\]"]
+  set members {}
+  set end ""
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set names [lmap load $loads {expr {[lindex $load 0] eq "port" ? [lindex $load 1] : [[lindex $load 1] getName]}}]
+      verdict 0 chain$chain "link after [llength $members] flops ([$net getName]) reaches [llength $loads] scan inputs: $names"
+      set end broken
+      break
+    }
+    lassign [lindex $loads 0] kind target
+    if {$kind eq "port"} {
+      set end $target
+      break
+    }
+    if {[dict exists $visited $target]} {
+      verdict 0 chain$chain "[$target getName] is reached twice"
+      set end broken
+      break
+    }
+    dict set visited $target $chain
+    lappend members $target
+    set net [[$target findITerm Q] getNet]
+  }
+  lappend lengths [llength $members]
+  if {$end eq "broken"} continue
+  verdict [expr {$end eq "scan_out\[$chain\]"}] chain$chain "[llength $members] flops, ends at $end"
+  set want [expr {$chain < 7 ? "clk_core" : "hclk"}]
+  set strays [lmap inst $members {expr {[dict get $domain $inst] eq $want ? [continue] : [$inst getName]}}]
+  verdict [expr {[llength $strays] == 0}] chain${chain}_domain "[llength $strays] flops outside $want[expr {[llength $strays] ? ", such as [lindex $strays 0]" : ""}]"
+
+  # A chain must not end on a synchronizer's first stage
+  if {[llength $members]} {
+    set last [lindex $members end]
+    set source [data_source [[$last findITerm D] getNet]]
+    set first_stage 0
+    if {$source in {tie open rst_core_n hresetn}} {
+      set first_stage 1
+    } elseif {[dict exists $domain $source] && [dict get $domain $source] ne $want} {
+      set first_stage 1
+    }
+    verdict [expr {!$first_stage}] chain${chain}_end "last flop [$last getName]"
+  }
+}
+set core_lengths [lrange $lengths 0 6]
+verdict [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}] chain_balance \
+    "clk_core chains of $core_lengths flops"
+verdict [expr {[dict size $visited] == [llength $flops]}] chain_coverage "[dict size $visited] of [llength $flops] scan flops on a chain"
+
+# Check the test enables of clock gates and the scan_en tree
+set gates_off 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  if {[clock_port [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+    incr gates_off
+  }
+}
+verdict [expr {$gates_off == 0}] clock_gate_enables "$gates_off clock gates with SCE off scan_en"
+set widest 0
+set pending [list [$block findNet scan_en]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend pending [$term getNet]
+        }
+      }
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+verdict [expr {$widest <= 8}] scan_enable_tree "widest net of the scan_en tree drives $widest pins"
+
+# Check the routing layers of the flow and of the layout
+regexp {^(\w+)-(\w+)$} $signal_layers -> low_layer high_layer
+set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
+verdict [expr {$low_layer in $allowed && $high_layer in $allowed}] signal_layers "flow routes signals on $signal_layers"
+set high_wires 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $allowed} {
+      incr high_wires
+    }
+  }
+}
+verdict [expr {$high_wires == 0}] signal_wires "$high_wires signal wire shapes above Metal5"
+set top_metal2 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+        incr top_metal2
+      }
+    }
+  }
+}
+verdict [expr {$top_metal2 == 0}] top_metal2 "$top_metal2 supply shapes on TopMetal2"
+
+puts "check_floorplan: $checked checks, $failures failed"
+if {$failures > 0} {
+  exit 1
+}
