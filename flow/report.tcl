@@ -16,7 +16,15 @@ puts "timing: mode $mode, slow corner, placement parasitics"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3
 foreach clock {clk_core hclk} {
-  puts "timing: $mode $clock setup [format %.3f [sta::worst_slack_cmd max]]"
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1] 0]
+    if {$path eq ""} {
+      puts "timing: $mode $clock $delay no path"
+      continue
+    }
+    puts [format "timing: %s %s %s slack %.3f ns from %s to %s" $mode $clock $delay [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
 report_tns
 report_wns

@@ -109,10 +109,13 @@ proc find_insts {pattern} {
 }
 
 # Put cells that joined no group into the region where they stand
-# The legalizer keeps regions for their members alone, so a repair buffer left outside
-# the group of the channel that holds it would be thrown out of the channel.
+# The legalizer keeps regions for their members alone, so a repair buffer left outside the
+# group of the channel that holds it, or dropped over an SRAM beside it, would be thrown out
+# of the channel, often hundreds of microns away.
 proc adopt_loose_cells {} {
+  global halo_side
   set block [ord::get_db_block]
+  set reach [expr {round($halo_side * [$block getDbUnitsPerMicron])}]
   set boxes {}
   foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -121,19 +124,39 @@ proc adopt_loose_cells {} {
       lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set adopted 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set over_macro 0
+    foreach macro $macros {
+      lassign $macro x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set over_macro 1
+      }
+    }
+    set nearest ""
+    set nearest_distance inf
     foreach entry $boxes {
       lassign $entry group x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr adopted
-        break
+      set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+      if {$distance < $nearest_distance} {
+        set nearest $group
+        set nearest_distance $distance
       }
+    }
+    if {$nearest ne "" && ($nearest_distance <= $reach || $over_macro)} {
+      $nearest addInst $inst
+      incr adopted
     }
   }
   puts "regions: $adopted loose cells joined the region where they stand"
