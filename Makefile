@@ -79,7 +79,7 @@ pictures: doc/layout_placed.png
 
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_WIRES=false \
-	    PICTURE_RESOLUTION=2.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
+	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)
