@@ -14,3 +14,4 @@ pnr_run = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(1)/$(2).log $(
 # Simulation and equivalence
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
+EQUIV_SCRIPT := tools/equiv/equiv.sh
