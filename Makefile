@@ -12,7 +12,7 @@ LANES ?= 2
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC ?= constraints/vce_func.sdc constraints/vce_scan.sdc
 SDC_SHIFT ?= constraints/vce_shift.sdc constraints/vce_scan.sdc
-FLOW := flow/setup.tcl flow/scan.tcl
+FLOW := flow/config.tcl flow/setup.tcl flow/scan.tcl
 NEIGHBORS := $(wildcard flow/neighbors/*.txt)
 
 export PDK_ROOT FLOW_HOME
@@ -21,7 +21,8 @@ export PDK_ROOT FLOW_HOME
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo "settings $(2)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 
-.PHONY: all synth floorplan place timing congestion check-floorplan check-floorplan-bad pictures clean FORCE
+.PHONY: all synth floorplan place timing congestion equiv-synth equiv-place check-floorplan check-floorplan-bad \
+	pictures ci print-tools clean FORCE
 
 all: place check-floorplan pictures
 
@@ -67,6 +68,15 @@ timing: $(BUILD)/place/$(DESIGN).odb
 congestion: $(BUILD)/place/$(DESIGN).odb
 	STAGE_DB=$< SDC_FILES="$(SDC_FUNC)" $(call pnr_run,$(BUILD)/place,congestion,flow/congestion.tcl)
 
+# Equivalence of the synthesized and the placed netlist with the RTL
+equiv-synth: $(BUILD)/synth/$(DESIGN).v
+	LANES=$(LANES) RTL_FILES="$(RTL)" $(EQUIV_SCRIPT) --netlist $< --stages $(BUILD)/synth/stages \
+	    --out $(BUILD)/equiv/synth
+
+equiv-place: $(BUILD)/place/$(DESIGN).odb
+	LANES=$(LANES) RTL_FILES="$(RTL)" $(EQUIV_SCRIPT) --netlist $(BUILD)/place/$(DESIGN).v \
+	    --stages $(BUILD)/synth/stages --out $(BUILD)/equiv/place --scan
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	CHECK_DEF=$(BUILD)/place/$(DESIGN).def openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
@@ -80,6 +90,13 @@ pictures: doc/layout_placed.png
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_WIRES=false \
 	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
+
+# Integration checks
+ci:
+	scripts/ci.sh
+
+print-tools:
+	@echo $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,9 +1,9 @@
 # Layout picture
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+source flow/config.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
 read_def $::env(PICTURE_DEF)
 
 # Draw cells, macros and pins, and the grid and wires only where asked

@@ -33,3 +33,4 @@ check_placement -verbose
 
 write_db $stage_out/$design.odb
 write_def $stage_out/$design.def
+write_verilog $stage_out/$design.v

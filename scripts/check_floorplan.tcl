@@ -117,7 +117,6 @@ proc scan_loads {net} {
   return $found
 }
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
