@@ -1,14 +1,17 @@
 # Synthesis of vce
 
 set out $::env(SYNTH_OUT)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Read the slow corner, stdcells first so that they set the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+# The SRAM's Liberty comes from the kit, since the platform's copy gives A_DOUT a capacitance
+# limit near zero.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_views/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
+read_lef -library $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # Bar cells that layout or test cannot take
 # The plain gate sg13g2_lgcp_1 would leave gated registers unclocked in scan shift,
