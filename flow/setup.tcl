@@ -75,13 +75,14 @@ proc make_cell_tracks {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.24 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
   }
-  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
 # Give every stage the same parasitic estimate
 proc set_wire_values {} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  global platform
+  source $platform/setRC.tcl
 }
 
 # Find instances by name pattern, with either hierarchy separator
