@@ -10,12 +10,12 @@ and all 306 interface pins are on the north edge.
 .. image:: layout_placed.png
    :width: 100%
 
-The picture shows run p01 (commit 226d49b) after placement. The green blocks
+The picture shows run p02 (commit 05a7279) after placement. The green blocks
 are the SRAMs, and the grey boxes are the placement regions.
 
-The figures in this document come from run p01 unless another run is named.
+The figures in this document come from run p02 unless another run is named.
 That run synthesized the RTL of the working tree at LANES = 2, and the flow
-scripts of commit 226d49b placed it. ``make place`` rebuilds it, and
+scripts of commit 05a7279 placed it. ``make place`` rebuilds it, and
 ``make check-floorplan`` holds it to the targets below.
 
 Outline
@@ -30,9 +30,9 @@ eight SRAMs, over the core area. With a 2:1 outline the core height is::
 =================================  ====================
 Quantity                           Value
 =================================  ====================
-Cell area with scan flops          445,733 um2
+Cell area with scan flops          445,860 um2
 SRAM area (8 x 784.48 x 191.34)    1,200,819 um2
-Core height before rounding        1,234.7 um
+Core height before rounding        1,234.8 um
 Core height (327 rows of 3.78 um)  1,236.06 um
 Core width (5,150 sites of 0.48)   2,472.00 um
 Core margin (x, y)                 9.60 um, 7.56 um
@@ -70,23 +70,23 @@ North band                    213.66                1,029.96 to 1,243.62
 The channel height is the larger of two needs, plus a 7.56 um halo at each
 pin edge, rounded up to whole rows:
 
-- Cells. The largest pair holds 31,880 um2 of logic (two banks and their
+- Cells. The largest pair holds 31,928 um2 of logic (two banks and their
   read-out select). At 60% density over the 794.56 um channel that needs
-  66.9 um.
-- Wires. The largest pair has 181 nets that leave the channel through its
+  67.0 um.
+- Wires. The largest pair has 180 nets that leave the channel through its
   mouth. These may take 35% of the channel's Metal3 and Metal5 tracks, which
   leaves the rest for the wires to the 696 SRAM signal pins along the channel
   and for the global router's reserve of 30%. That needs
-  181 x 0.42 / (2 x 0.35) = 108.6 um.
+  180 x 0.42 / (2 x 0.35) = 108.0 um.
 
-So a channel is 108.6 + 2 x 7.56 = 123.7 um, which rounds to 33 rows or
+So a channel is 108.0 + 2 x 7.56 = 123.1 um, which rounds to 33 rows or
 124.74 um. The north band takes what is left, 213.66 um, and the floorplan
 script stops if the band would fall below 120 um. The stack therefore fits
 with 93.66 um to spare.
 
 Run c01 shows why the wires decide. It sized the channel for the cells alone
 (83.16 um), and global routing then found 4.3% of the die over what detailed
-routing can fill, against 0.2% at 124.74 um (see runs/c01.rst).
+routing can fill, against 0.2% at 124.74 um in run p01 (see runs/c01.rst).
 
 Channel mouths
 --------------
@@ -98,10 +98,10 @@ no strap into a channel, so all 522 tracks carry signals.
 =======  ===========  ==============  ==========
 Pair     Mouth nets   Tracks (M3+M5)  Share
 =======  ===========  ==============  ==========
-0        178          522             34%
+0        180          522             34%
 1        177          522             34%
-2        181          522             35%
-3        177          522             34%
+2        175          522             34%
+3        179          522             34%
 =======  ===========  ==============  ==========
 
 The mouth nets are the ingress lanes and pilot bits of two banks, the pair's
@@ -134,8 +134,8 @@ sequencer   u_sequencer, u_ahb, u_regs, u_bist           east 25%, below the
                                                          AHB-Lite pins
 ==========  ===========================================  ========================
 
-The three north regions are as tall as their logic needs at 45% density (836,
-516 and 607 um in run p01). Every cell carries its unit's path because
+The three north regions are as tall as their logic needs at 45% density (837,
+515 and 608 um in run p02). Every cell carries its unit's path because
 synthesis keeps the units as modules and writes the netlist flat with those
 paths.
 
@@ -239,9 +239,9 @@ straps as a VDD and VSS pair every 151.2 um (two TopMetal1 pitches). The feed
 points are then on every TopMetal1 strap of the net, at y = 37.8 + k x 151.2 um
 for VDD and y = 113.4 + k x 151.2 um for VSS, from the die's south edge.
 
-An estimate on the placed design of run p01, at the slow corner with the
-default switching activity (51.3 mW), gave a worst static drop of 0.37% on
-VDD and 1.11% on VSS with these feed points, against the limit of 3%. The
+An estimate on the placed design of run p02, at the slow corner with the
+default switching activity (52.8 mW), gave a worst static drop of 0.46% on
+VDD and 1.18% on VSS with these feed points, against the limit of 3%. The
 sign-off figure comes from the workload's activity at the typical corner.
 
 Scan
@@ -263,7 +263,7 @@ Chains     Clock     Flops
 7          hclk      74
 =========  ========  ======
 
-The 40 clock gates (sg13g2_slgcp_1) have SCE on scan_en. Repair gives scan_en
+The 41 clock gates (sg13g2_slgcp_1) have SCE on scan_en. Repair gives scan_en
 a buffer tree in which no net drives more than eight pins.
 
 Placement
@@ -278,20 +278,21 @@ specification's uncertainty, with ideal clocks.
 ==================  ========  ====================  ====================
 Mode and clock      Check     Worst slack (ns)      Path
 ==================  ========  ====================  ====================
-func, clk_core      setup     +0.646                u_normalizer multiply
-                                                    stage
-func, clk_core      hold      -0.683                u_bank4 BIST mask to
-                                                    A_BIST_BM (SRAM hold)
-func, hclk          setup     +6.571                AHB read data to
+func, clk_core      setup     +0.354                ingress scale to the
+                                                    sample register of
+                                                    u_bank1
+func, clk_core      hold      -0.703                u_bank1 BIST data to
+                                                    A_BIST_DIN (SRAM hold)
+func, hclk          setup     +7.242                AHB read data to
                                                     scan_out[7]
-func, hclk          hold      +0.203                ahb_wdata to the bridge
-shift, clk_core     setup     +26.415               est_ready to the egress
+func, hclk          hold      +0.201                ahb_wdata to the bridge
+shift, clk_core     setup     +25.980               est_ready to the egress
                                                     register
-shift, clk_core     hold      +0.201                err_data to the ingress
+shift, clk_core     hold      +0.198                err_sym to the ingress
                                                     register
-shift, hclk         setup     +26.571               AHB read data to
+shift, hclk         setup     +27.242               AHB read data to
                                                     scan_out[7]
-shift, hclk         hold      +0.203                ahb_wdata to the bridge
+shift, hclk         hold      +0.201                ahb_wdata to the bridge
 ==================  ========  ====================  ====================
 
 The hold misses at placement are the SRAM inputs' hold time with ideal
@@ -299,15 +300,15 @@ clocks. The clock tree takes the SRAM clocks early and delay cells pad the
 rest.
 
 ==========================  ==============
-Figure                      Run p01
+Figure                      Run p02
 ==========================  ==============
-Standard cells              24,705
-Standard-cell area          475,282 um2
+Standard cells              24,908
+Standard-cell area          475,041 um2
 Utilization (check)         54.85%
-Global-route track usage    24.9%
-Tracks over the reserve     1,077 on 518 gcell edges
-Die over 100%               0.2%
-Tightest place              136%, east end of channel 2
+Global-route track usage    24.6%
+Tracks over the reserve     1,428 on 897 gcell edges
+Die over 100%               0.3%
+Tightest place              130%, east end of channel 2
 ==========================  ==============
 
 Checking the floorplan

@@ -3,3 +3,5 @@ s01,2026-12-25,5d9702f,synth,,,,,,,
 r01,2026-12-25,7c2a59f,place,-3.62,-41.84,-0.68,16780 tracks on 8013 edges (4.4% of die over 100%),,,55.6
 c01,2026-12-25,226d49b,place,0.902,0.00,-0.695,14915 tracks on 6471 edges (4.3% of die over 100%),,476235,55.6
 p01,2026-12-25,226d49b,place,0.646,0.00,-0.683,1077 tracks on 518 edges (0.2% of die over 100%),,475282,54.85
+v01,2026-12-25,3efad12,place,-0.841,,-0.671,about 6.5% of die over 100% (tightest 208%),,,55.5
+p02,2026-12-25,05a7279,place,0.354,0.00,-0.703,1428 tracks on 897 edges (0.3% of die over 100%),,475041,54.85
