@@ -1,0 +1,91 @@
+include = "signoff/vce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vce/synth/vce.v"
+def = "build/vce/final/vce.def"
+gds = "build/vce/final/vce.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vce_func.sdc", "constraints/vce_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vce_shift.sdc", "constraints/vce_scan.sdc"]
+
+# Bus reset
+# The fabric releases hresetn on an hclk edge, as it drives its AHB-Lite signals.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+# Unused bus inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_addr[0]", "ahb_addr[1]"]
+reason = "a word-only slave that takes bursts beat by beat needs no burst kind, protection, lock, sequential flag or byte offset"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "no register has a field above bit 18"
+
+# Accumulator SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Crossings between hclk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bridge_request"]
+to = ["u_regs.u_request_sync.first"]
+reason = "bridge request, raised and dropped by the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bridge_address", "u_ahb.bridge_write", "u_ahb.bridge_wdata"]
+reason = "held while the request is high and used only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.bridge_acknowledge"]
+to = ["u_ahb.u_acknowledge_sync.first"]
+reason = "bridge acknowledge, raised and dropped by the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_rdata", "u_regs.bridge_error"]
+reason = "held while the acknowledge is high and taken only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq"]
+to = ["u_ahb.u_irq_sync.first"]
+reason = "level interrupt, a register in clk_core"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous port, released through a reset synchronizer in clk_core and another in hclk for the core's reset state"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "with scan_mode high the synchronizers pass the port straight to every register, so the tester controls the resets"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops and stitched into eight chains after the floorplan"
+
+# Power
+[power]
+mode = "func"
