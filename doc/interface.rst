@@ -107,6 +107,31 @@ output and the fabric's AHB-Lite slave port. The lists are kept as data in
 ``flow/pins.tcl`` places the pins from them. At least 70 free pin slots are left
 at the east end of the north edge for the ECO.
 
+Port timing
+~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the block's registers, so
+the clock insertion delay does not enter it. Every input, clocks included, is
+driven by an sg13g2_buf_4, and every output carries 20 fF.
+
+=========================================  =====  ========  =============  ============
+Ports                                      Clock  Mode      Input (ns)     Output (ns)
+=========================================  =====  ========  =============  ============
+err_* inputs, est_ready                    core   func      0.0 to 3.0
+err_ready, est_* outputs                   core   func                     0.0 to 3.4
+bist_*, scan_* (chains 0 to 6)             core   func      0.0 to 4.167   0.0 to 4.167
+scan_in[7], scan_out[7]                    hclk   func      0.0 to 10.0    0.0 to 10.0
+ahb_*                                      hclk   func      0.0 to 9.0     0.0 to 9.0
+hresetn (release)                          hclk   func      0.0 to 9.0
+every port                                 own    shift     0.0 to 10.0    0.0 to 10.0
+=========================================  =====  ========  =============  ============
+
+In the ECO revision the error ingress inputs and est_ready get 3.75 ns and
+err_ready and the est_* outputs 4.2 ns. rst_core_n is asynchronous. Its
+assertion is bounded to one clk_core period (8.333 ns in func, 10 ns in
+shift), and so is every path between clk_core and hclk, whose hold is not
+checked.
+
 Valid/ready interfaces
 ----------------------
 
