@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include tools/sim/sim.mk
 
 DESIGN := vce
 BUILD := build/$(DESIGN)

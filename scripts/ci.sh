@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Integration checks of vce
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name="$1"
+    shift
+    echo "ci: step $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Bench, mutants and the lock
+step function signoff run signoff/vce.toml --only lock,design,bench,mutants --out build/ci/so_function
+
+# Synthesis and the flow through global placement
+step flow make place
+
+# Equivalence of the placed netlist with the RTL
+step equivalence make equiv-place
+
+# Constraints and taps on the placed design
+step early signoff run signoff/vce.toml --early build/vce/place/vce.def --out build/ci/so_early
+
+# Floorplan and scan targets, and the check's own bad input
+step floorplan make check-floorplan
+step floorplan-bad-input make check-floorplan-bad
+
+# Scan chains and unknowns on the placed netlist, and the checks' own bad inputs
+step scan-shift make scan-shift
+step scan-shift-bad-input make scan-shift-bad
+step four-state make four-state
+step four-state-bad-input make four-state-bad
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
