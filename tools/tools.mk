@@ -11,6 +11,9 @@ synth_run = $(SYNTH_TOOL) --run-record $(1)/run.json $(SYNTH_SCRIPT)
 PNR_TOOL := laypnr
 pnr_run = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(1)/$(2).log $(3)
 
+# Stage hooks with the place and route tool's own options and commands
+export PNR_HOOKS := tools/hooks
+
 # Simulation and equivalence
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
