@@ -31,8 +31,10 @@ module vce_normalizer (
   logic [31:0]       recip_pair;
   logic              select_valid;
   logic              product_valid;
+  logic              rounded_valid;
   logic [23:0]       product_low [4];
   logic [23:0]       product_high [4];
+  logic [19:0]       scaled [4];
   logic [11:0]       estimate [4];
   logic [3:0]        clamped;
 
@@ -45,8 +47,7 @@ module vce_normalizer (
   logic [11:0]       index;
   logic [63:0]       head_beat;
   logic [63:0]       egress;
-  logic [63:0]       ready_beat;
-  logic [63:0]       hold_beat;
+  logic              take;
 
   // Select between the two columns
   vce_clock_gate u_select_gate (
@@ -66,12 +67,14 @@ module vce_normalizer (
       arrival <= 3'd0;
       select_valid <= 1'b0;
       product_valid <= 1'b0;
+      rounded_valid <= 1'b0;
     end else begin
       if (load && pass_word) begin
         arrival <= arrival + 3'd1;
       end
       select_valid <= load && pass_word;
       product_valid <= select_valid;
+      rounded_valid <= product_valid;
     end
   end
 
@@ -88,7 +91,6 @@ module vce_normalizer (
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [31:0] rounded;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [19:0] scaled;
     logic               over;
     logic               under;
 
@@ -102,20 +104,24 @@ module vce_normalizer (
       product_high[part] <= high_full;
     end
 
-    // Round half up, then clamp to 12 bits
+    // Round half up, then clamp to 12 bits in the next cycle
     assign rounded = {product_high[part], 8'd0} + {{8{product_low[part][23]}}, product_low[part]} + 32'sd2048;
-    assign scaled = rounded[31:12];
-    assign over = !scaled[19] && (scaled[18:11] != 8'h00);
-    assign under = scaled[19] && (scaled[18:11] != 8'hFF);
+
+    always_ff @(posedge clk) begin
+      scaled[part] <= rounded[31:12];
+    end
+
+    assign over = !scaled[part][19] && (scaled[part][18:11] != 8'h00);
+    assign under = scaled[part][19] && (scaled[part][18:11] != 8'hFF);
     assign clamped[part] = over || under;
-    assign estimate[part] = over ? 12'h7FF : (under ? 12'h800 : scaled[11:0]);
+    assign estimate[part] = over ? 12'h7FF : (under ? 12'h800 : scaled[part][11:0]);
   end
 
   // Queue the estimates, one clock gate per entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     vce_clock_gate u_gate (
       .clk       (clk),
-      .enable    (product_valid && (write_pointer[2:0] == entry)),
+      .enable    (rounded_valid && (write_pointer[2:0] == entry)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[entry])
     );
@@ -132,7 +138,7 @@ module vce_normalizer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
-    end else if (product_valid) begin
+    end else if (rounded_valid) begin
       write_pointer <= write_pointer + 4'd1;
     end
   end
@@ -142,27 +148,56 @@ module vce_normalizer (
   assign head = queue[read_pointer[2:0]];
   assign head_beat = {head[48], index == 12'hFFF, period, index[6:3], index[8:7], index[11:9], index[2:0], head[47:0]};
   assign egress = {est_tag, est_data};
-  assign ready_beat = head_valid ? head_beat : egress;
-  assign hold_beat = (est_valid || !head_valid) ? egress : head_beat;
 
-  // Keep est_ready one gate from the egress flops
+  // Load the egress register only while est_valid is low. The pass sends at
+  // most one beat every two cycles, so est_ready drives just three flops.
+  assign take = head_valid && !est_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_valid <= 1'b0;
       est_data <= 48'd0;
       est_tag <= 16'd0;
+      est_valid <= 1'b0;
       read_pointer <= 4'd0;
       index <= 12'd0;
       beat_sent <= 1'b0;
       last_sent <= 1'b0;
     end else begin
-      est_valid <= est_ready ? head_valid : (est_valid || head_valid);
-      {est_tag, est_data} <= est_ready ? ready_beat : hold_beat;
-      read_pointer <= est_ready ? read_pointer + 4'(head_valid) : read_pointer + 4'(head_valid && !est_valid);
-      index <= est_ready ? index + 12'(head_valid) : index + 12'(head_valid && !est_valid);
+      est_valid <= est_valid ? !est_ready : head_valid;
+      if (take) begin
+        {est_tag, est_data} <= head_beat;
+        read_pointer <= read_pointer + 4'd1;
+        index <= index + 12'd1;
+      end
       beat_sent <= est_valid && est_ready;
       last_sent <= est_valid && est_ready && est_tag[14];
     end
   end
+
+  // Egress rules, checked in simulation only
+`ifndef SYNTHESIS
+  logic        checking;
+  logic        stalled;
+  logic [63:0] stalled_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+      stalled <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+      if (checking && stalled) begin
+        assert (est_valid && egress == stalled_beat)
+          else $error("vce_normalizer: egress beat changed before est_ready");
+      end
+      if (checking) begin
+        assert (!(rounded_valid && write_pointer - read_pointer == 4'(DEPTH)))
+          else $error("vce_normalizer: estimate written into a full queue");
+      end
+      stalled <= est_valid && !est_ready;
+      stalled_beat <= egress;
+    end
+  end
+`endif
 
 endmodule
