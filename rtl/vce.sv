@@ -633,18 +633,25 @@ module vce #(
   localparam int WRITE_BOUND = (LANES == 2) ? 19 : 35;
 
   logic [5:0] since_accept;
+  logic       checking;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       since_accept <= 6'h3f;
+      checking <= 1'b0;
     end else begin
+      checking <= 1'b1;
       if (err_valid && err_ready) begin
         since_accept <= 6'd0;
       end else if (since_accept != 6'h3f) begin
         since_accept <= since_accept + 6'd1;
       end
-      assert (busy == 8'd0 || since_accept < 6'(WRITE_BOUND) || since_accept == 6'h3f)
-        else $error("vce: a bank is still busy %0d cycles after the beat was accepted", since_accept);
+      if (checking) begin
+        assert (busy == 8'd0 || since_accept < 6'(WRITE_BOUND) || since_accept == 6'h3f)
+          else $error("vce: a bank is still busy %0d cycles after the beat was accepted", since_accept);
+        assert (!err_ready || state == 3'd2)
+          else $error("vce: err_ready high outside ACCUM");
+      end
     end
   end
 `endif

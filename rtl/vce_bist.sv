@@ -104,4 +104,24 @@ module vce_bist (
     read_bank <= bist_sel;
   end
 
+  // BIST accesses only between the quiet cycles, checked in simulation only
+`ifndef SYNTHESIS
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (bank_men == 8'd0 || sram_bist_en && !sram_quiet)
+        else $error("vce_bist: BIST access outside the hand-over");
+    end
+  end
+`endif
+
 endmodule

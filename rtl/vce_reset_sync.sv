@@ -20,7 +20,8 @@ module vce_reset_sync (
     end
   end
 
-  // Pass the raw reset in scan mode so that the tester controls every flop
-  assign q = scan_mode ? rst_n : second;
+  // Pass the raw reset in scan mode so that the tester controls every flop.
+  // The OR needs no mux, because the raw reset also clears the second stage.
+  assign q = second | (scan_mode & rst_n);
 
 endmodule

@@ -292,4 +292,26 @@ module vce_sequencer (
     normalizer_pass <= stage4_pass;
   end
 
+  // Maintenance and credit rules, checked in simulation only
+`ifndef SYNTHESIS
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (maint_read == 8'd0 && maint_clear == 8'd0 || busy == 8'd0 && !beat_go)
+        else $error("vce_sequencer: maintenance access while a bank takes a beat");
+      assert (credit <= CREDITS)
+        else $error("vce_sequencer: more credit than queue slots");
+    end
+  end
+`endif
+
 endmodule
