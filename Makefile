@@ -8,24 +8,29 @@ include tools/tools.mk
 include tools/sim/sim.mk
 
 DESIGN := vce
-BUILD := build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
 LANES ?= 2
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC ?= constraints/vce_func.sdc constraints/vce_scan.sdc
 SDC_SHIFT ?= constraints/vce_shift.sdc constraints/vce_scan.sdc
 FLOW := flow/config.tcl flow/setup.tcl flow/scan.tcl
 NEIGHBORS := $(wildcard flow/neighbors/*.txt)
+LAYOUT_FLOW := $(FLOW) $(wildcard $(PNR_HOOKS)/*.tcl)
 
 export PDK_ROOT FLOW_HOME
+
+# Leave no half-written file behind a failed step
+.DELETE_ON_ERROR:
 
 # Rewrite a stage's stamp only when the checksums of its inputs or settings change
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo "settings $(2)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 
-.PHONY: all synth floorplan place timing congestion equiv-synth equiv-place check-floorplan check-floorplan-bad \
-	pictures ci print-tools clean FORCE
+.PHONY: all synth floorplan place clock global-route route eco final gds timing congestion equiv-synth equiv-place \
+	check-floorplan check-floorplan-bad check-clock-latency check-clock-latency-bad check-tm2 check-tm2-bad \
+	signoff signoff-quick signoff-record pictures ci print-tools clean FORCE
 
-all: place check-floorplan pictures
+all: gds check-floorplan check-clock-latency check-tm2 pictures
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
@@ -59,6 +64,72 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 
 place: $(BUILD)/place/$(DESIGN).odb
 
+# Clock trees, with setup and hold repaired at both corners
+$(BUILD)/clock/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	@$(call stamp,$< $(SDC_FUNC) $(LAYOUT_FLOW) flow/clock.tcl tools/tools.mk,THREADS=$(THREADS))
+
+$(BUILD)/clock/$(DESIGN).odb: $(BUILD)/clock/inputs.sha
+	STAGE_OUT=$(@D) PLACE_DB=$(BUILD)/place/$(DESIGN).odb SDC_FUNC="$(SDC_FUNC)" \
+	    $(call pnr_run,$(@D),clock,flow/clock.tcl)
+
+clock: $(BUILD)/clock/$(DESIGN).odb
+
+# Global routing, with repair on its wires and antenna diodes
+$(BUILD)/global_route/inputs.sha: $(BUILD)/clock/$(DESIGN).odb FORCE
+	@$(call stamp,$< $(SDC_FUNC) $(LAYOUT_FLOW) flow/global_route.tcl tools/tools.mk,THREADS=$(THREADS))
+
+$(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/global_route/inputs.sha
+	STAGE_OUT=$(@D) CLOCK_DB=$(BUILD)/clock/$(DESIGN).odb SDC_FUNC="$(SDC_FUNC)" \
+	    $(call pnr_run,$(@D),global_route,flow/global_route.tcl)
+
+global-route: $(BUILD)/global_route/$(DESIGN).odb
+
+# Detailed routing
+$(BUILD)/route/inputs.sha: $(BUILD)/global_route/$(DESIGN).odb FORCE
+	@$(call stamp,$< $(SDC_FUNC) $(LAYOUT_FLOW) flow/route.tcl tools/tools.mk,THREADS=$(THREADS))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	STAGE_OUT=$(@D) GLOBAL_ROUTE_DB=$(BUILD)/global_route/$(DESIGN).odb SDC_FUNC="$(SDC_FUNC)" \
+	    $(call pnr_run,$(@D),route,flow/route.tcl)
+
+route: $(BUILD)/route/$(DESIGN).odb
+
+# Repair of what misses on the extracted wires
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	@$(call stamp,$< $(SDC_FUNC) $(LAYOUT_FLOW) flow/eco.tcl tools/tools.mk,THREADS=$(THREADS))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	STAGE_OUT=$(@D) ROUTED_DB=$(BUILD)/route/$(DESIGN).odb SDC_FUNC="$(SDC_FUNC)" \
+	    $(call pnr_run,$(@D),eco,flow/eco.tcl)
+
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+# Fillers, final database, DEF, netlist and parasitics
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	@$(call stamp,$< $(LAYOUT_FLOW) flow/finish.tcl tools/tools.mk,THREADS=$(THREADS))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	STAGE_OUT=$(@D) ROUTED_DB=$(BUILD)/eco/$(DESIGN).odb \
+	    $(call pnr_run,$(@D),finish,flow/finish.tcl)
+
+final: $(BUILD)/final/$(DESIGN).odb
+
+# GDS, merged from the kit's cell layouts
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+PYTHON ?= python3
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
+	    --gds $(KIT_VIEWS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT_VIEWS)/sg13g2_sram/gds/$(SRAM).gds \
+	    --out $@ 2>&1 | tee $(BUILD)/final/merge_gds.log
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
 # Timing of the placed design in both modes, and its global routing
 timing: $(BUILD)/place/$(DESIGN).odb
 	for mode in func shift; do \
@@ -85,11 +156,56 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 	@tests/cases/check_floorplan_bad/run.sh $(BUILD)/place/$(DESIGN).def $(BUILD)/check_bad
 
+# Clock insertion delay at each corner of the final layout
+check-clock-latency: $(BUILD)/final/$(DESIGN).odb
+	for corner in slow typical fast; do \
+	    LATENCY_CORNER=$$corner LATENCY_DEF=$(BUILD)/final/$(DESIGN).def LATENCY_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	        LATENCY_SDC="$(SDC_FUNC)" openroad -exit -no_splash -no_init scripts/clock_latency.tcl \
+	        > $(BUILD)/final/clock_latency_$$corner.log 2>&1; \
+	    status=$$?; grep '^clock_latency:' $(BUILD)/final/clock_latency_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-clock-latency-bad: $(BUILD)/final/$(DESIGN).odb
+	@tests/cases/clock_latency_bad/run.sh $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).spef \
+	    "$(SDC_FUNC)" $(BUILD)/clock_latency_bad
+
+# TopMetal2 spacing of the GDS
+check-tm2: $(BUILD)/final/$(DESIGN).gds
+	$(PYTHON) scripts/check_tm2.py $<
+
+check-tm2-bad: $(BUILD)/final/$(DESIGN).gds
+	@tests/cases/check_tm2_bad/run.sh $< $(BUILD)/check_tm2_bad
+
+# Sign-off of the final layout and the project's own checks
+# Every check runs, and the target fails at the end if any of them failed.
+# The gate-level simulations run on the final netlist.
+OWN_CHECKS := check-floorplan check-clock-latency check-tm2 scan-shift four-state
+
+signoff: gds
+	failed=""; \
+	signoff run signoff/vce.toml --out build/signoff/vce || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/final/$(DESIGN).v || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+signoff-quick: gds
+	signoff run signoff/vce.toml --only slack,electrical,clocks --out build/signoff/quick
+
+signoff-record:
+	signoff run signoff/vce.toml --record --out build/signoff/vce
+
 # Pictures
-pictures: doc/layout_placed.png
+pictures: doc/layout_placed.png doc/layout_routed.png
 
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_WIRES=false \
+	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
+
+doc/layout_routed.png: $(BUILD)/final/$(DESIGN).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_WIRES=true PICTURE_SUPPLY=false \
 	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
 
 # Integration checks

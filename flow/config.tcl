@@ -16,4 +16,6 @@ set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_views/lib/${sram}_slow_1p08V_125C.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_views/lib/${sram}_fast_1p32V_m55C.lib]
+set typical_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_views/lib/${sram}_typ_1p20V_25C.lib]
 set rc_rules $platform/IHP_rcx_patterns.rules

@@ -47,6 +47,29 @@ set clock_layers Metal3-Metal5
 set layer_adjustment 0.3
 set timing_derate 0.05
 
+# Clock tree
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 50
+set clock_max_skew 0.15
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.5
+
+# Timing repair after the tree
+set timing_corners {slow fast}
+set setup_margin 0.05
+set hold_margin 0.05
+set clock_hold_uncertainty 0.05
+set sram_hold_margin 0.1
+
+# Routing
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Scan
 set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
@@ -60,6 +83,29 @@ proc read_views {} {
   read_lef $sram_lef
   foreach lib $slow_libs {
     read_liberty $lib
+  }
+}
+
+# Source the tool's hook for a point of the flow, where it has one
+proc run_hook {point} {
+  if {![info exists ::env(PNR_HOOKS)]} return
+  set file $::env(PNR_HOOKS)/$point.tcl
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+# Read the kit with one set of Liberty views for each corner named
+proc read_corner_views {corners} {
+  global tech_lef cell_lef sram_lef
+  define_corners {*}$corners
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -77,6 +123,40 @@ proc make_cell_tracks {} {
   }
   make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Read a mode's constraints as they stand once the tree is built
+# Port budgets then count from the tree's mean arrival. scan_en is freed so that repairs also
+# see the shift paths, and the SRAM clock pins carry more hold uncertainty, since their inputs'
+# hold read worse after extraction than on estimates.
+proc read_built_constraints {files} {
+  global clock_hold_uncertainty sram_hold_margin
+  set ::clock_tree_built 1
+  read_constraints $files
+  unset_case_analysis [get_ports scan_en]
+  set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin}] \
+      [get_pins {*u_macro/A_CLK *u_macro/A_BIST_CLK}]
+}
+
+# Report the worst setup and hold path of each clock at each corner
+proc report_corner_slack {stage} {
+  global timing_corners
+  foreach corner $timing_corners {
+    foreach clock {clk_core hclk} {
+      foreach delay {max min} {
+        set path [lindex [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1] 0]
+        if {$path eq ""} {
+          puts "timing: $stage $corner $clock $delay no path"
+          continue
+        }
+        puts [format "timing: %s %s %s %s slack %.3f ns from %s to %s" $stage $corner $clock $delay \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 # Give every stage the same parasitic estimate

@@ -1,0 +1,173 @@
+# Clock tree of vce
+
+source flow/setup.tcl
+set stage_out $::env(STAGE_OUT)
+
+read_corner_views $timing_corners
+read_db $::env(PLACE_DB)
+read_constraints $::env(SDC_FUNC)
+set_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Give the late arrival of the rising clock at a pin, at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock: no rising clock arrival at $pin"
+  }
+  return $late
+}
+
+# Give the mean late arrival at the register clock pins of the instances that match
+proc register_arrival {pattern corner} {
+  set times {}
+  foreach inst [find_insts $pattern] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_sdf* $master]} continue
+    lappend times [clock_arrival "[$inst getName]/CLK" $corner]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Drop the placement regions
+# The legalizer keeps a region's rows for its members, so the tree's buffers for the channel
+# registers would land beyond the SRAMs. The cells stand placed, and later steps only legalize.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# Give every port a buffer of its own, which sign-off asks at each port that switches
+buffer_ports -inputs -outputs
+detailed_placement
+
+# Take the SRAM clock pins off clk_core
+# The SRAMs are clocked ahead of their bank's registers, which gives the read capture more time
+# and covers most of the SRAM inputs' hold time. The tree builder would balance them with the
+# registers, so they join the tree only once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach pin {A_CLK A_BIST_CLK} {
+    [$inst findITerm $pin] disconnect
+  }
+  lappend srams $inst
+}
+puts "clock: [llength $srams] SRAMs taken off clk_core"
+
+# Build the trees of clk_core and hclk
+set clock_tree_options {}
+run_hook clock_tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}$clock_tree_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+
+# Collect the nets of the clk_core tree with their drivers
+set tree_nets {}
+set pending [list [[$block findBTerm clk_core] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv|slgcp)} [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend tree_nets [list [$out getNet] $inst [$out getMTerm]]
+        lappend pending [$out getNet]
+      }
+    }
+  }
+}
+puts "clock: clk_core tree has [llength $tree_nets] nets"
+
+# Hang each SRAM on a tree net that arrives the lead ahead of its bank's registers
+# A new buffer beside the SRAM's clock pins takes them, so that no tree net gains more than one
+# load. The net is chosen by its driver's arrival plus the buffer's delay and a wire estimate.
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set buffer_delay 0.15
+set wire_delay_per_um 0.0004
+set tap_reach 400
+foreach sram $srams {
+  set bank [lindex [split [$sram getName] .] 0]
+  set target [expr {[register_arrival "$bank.*" slow] - $sram_clock_lead}]
+  set pin_box [[$sram findITerm A_CLK] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_cost inf
+  foreach entry $tree_nets {
+    lassign $entry net driver mterm
+    if {[llength [$net getITerms]] - 1 >= $clock_cluster_size} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $tap_reach} continue
+    set arrival [clock_arrival "[$driver getName]/[$mterm getName]" slow]
+    set cost [expr {abs($arrival + $buffer_delay + $wire_delay_per_um * $distance - $target)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no tree net near [$sram getName]"
+  }
+  set name [string map {. _} $bank]_sram_clock
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set clock_net [odb::dbNet_create $block $name]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $clock_net
+  foreach pin {A_CLK A_BIST_CLK} {
+    [$sram findITerm $pin] connect $clock_net
+  }
+  set facing [expr {[$sram getOrient] eq "MX" ? 1 : -1}]
+  $buffer setLocation $pin_x [expr {$pin_y + $facing * round(2 * $halo_pin_edge * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Report the lead of every SRAM over its bank's registers
+foreach sram $srams {
+  set bank [lindex [split [$sram getName] .] 0]
+  foreach corner $timing_corners {
+    set registers [register_arrival "$bank.*" $corner]
+    set macro [clock_arrival "[$sram getName]/A_CLK" $corner]
+    puts [format "clock: %s %s registers %.3f ns, SRAM %.3f ns, lead %.3f ns" \
+        $bank $corner $registers $macro [expr {$registers - $macro}]]
+  }
+}
+
+# Time the port budgets from the built tree, as sign-off does
+read_built_constraints $::env(SDC_FUNC)
+
+# Repair setup and hold at the slow and fast corners together
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report the result
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+report_corner_slack clock
+
+write_db $stage_out/$design.odb
+write_def $stage_out/$design.def
+write_verilog $stage_out/$design.v
