@@ -255,7 +255,8 @@ module vce_bank #(
     .dout      (sram_dout)
   );
 
-  // Beat tracking for the checks
+  // Beat tracking for the checks, in simulation only
+`ifndef SYNTHESIS
   logic [1:0] pending_valid;
   logic [8:0] pending_address [2];
   logic [1:0] pending_half [2];
@@ -317,5 +318,7 @@ module vce_bank #(
         pending_valid[1] <= 1'b0;
     end
   end
+
+`endif
 
 endmodule
