@@ -13,8 +13,12 @@ North edge
 ~~~~~~~~~~
 
 All north-edge ports are timed on clk_core, except the AHB-Lite ports, which
-are timed on hclk. Every input meets a flip-flop with at most one gate between
-them, and every output comes straight from a flip-flop.
+are timed on hclk. Every error and estimate input meets a flip-flop with at
+most one gate between them, and every output comes straight from a flip-flop.
+The AHB-Lite inputs are the exception. An AHB-Lite slave must decode the
+address phase in the cycle in which it is presented, so ahb_sel, ahb_trans and
+ahb_ready pass a few gates before the slave's registers. The 11 ns left of the
+hclk period after the 9 ns budget cover them.
 
 Estimate egress, to the precoder:
 
@@ -142,7 +146,9 @@ obeys this, and the block accepts err_valid that does.
 
 err_ready is low while rst_core_n or its synchronizer holds the clk_core domain
 in reset, outside ACCUM, and in the cycle after every accepted beat. est_valid
-is low in reset and outside a pass.
+is low in reset and outside a pass. It is also low for at least one cycle after
+every beat that the precoder takes, so the block sends at most one beat every
+two cycles, which is the rate of the pass.
 
 BIST port
 ---------
@@ -153,7 +159,8 @@ writes bist_din repeated eight times, under bist_bm repeated eight times, to
 word bist_addr of bank bist_sel. A request with bist_men and bist_ren high
 reads that word, and the word appears on bist_dout six cycles after the edge
 that sampled the request. Requests sampled while bist_ready is low are
-ignored.
+ignored. Outside BIST reads, bist_dout shows whatever the read-out path last
+selected, for example the words of a pass, and has no meaning.
 
 Registers
 ---------
@@ -192,8 +199,9 @@ Address       Name       Kind  Reset     Fields
 
 Writing 1 to an IRQ_STATUS bit clears it. A bit that is set by the hardware in
 the same cycle as a clearing write stays set. ahb_irq follows
-(IRQ_STATUS & IRQ_ENABLE) != 0 through a synchronizer into hclk, so it changes
-two to three hclk cycles after the register.
+(IRQ_STATUS & IRQ_ENABLE) != 0 through a clk_core register and a synchronizer
+into hclk, so it changes one clk_core cycle and two to three hclk cycles after
+the register.
 
 AHB-Lite timing
 ~~~~~~~~~~~~~~~
@@ -224,6 +232,11 @@ Datapath register write outside  ERROR; the register keeps its value.
 IDLE
 START outside IDLE, END outside  ignored, OKAY.
 ACCUM
+END between reports              err_ready falls for at least one cycle. A
+                                 beat taken on the edge at which the END
+                                 reaches the ingress still belongs to the
+                                 period, and if it opens a report, the END
+                                 waits for that report's err_last.
 END in the middle of a report    takes effect on the edge that accepts the
                                  report's err_last beat; no later beat enters
                                  the period.
@@ -239,7 +252,12 @@ bist_en rises during a beat      the beat's updates finish; the period is
                                  the banks are idle.
 bist_en rises during the pass    the pass finishes and every beat is sent;
                                  bist_ready rises after it.
-bist_en rises during a sweep     the sweep finishes first.
+bist_en rises during a sweep     the sweep finishes first. A sweep of a
+                                 START is followed by the abort.
+bist_en rises during DRAIN       the period has ended: the pass runs, and no
+                                 abort is set.
+START and bist_en rise together  START is taken, and the period is aborted
+                                 after its sweep.
 bist_en falls                    bist_ready falls in the next cycle; a clear
                                  sweep runs; the estimator is then stopped in
                                  IDLE until a START.

@@ -178,7 +178,8 @@ Code  State      What happens
 2     ACCUM      the ingress is open and beats are accumulated
 3     DRAIN      the ingress is closed; the last beat's updates finish
 4     PASS       the normalize-and-clear pass runs and beats leave on egress
-5     BIST       the SRAMs are handed over to the BIST port
+5     BIST       BIST is requested or under way; shown from the cycle
+                 after bist_en is registered, before bist_ready rises
 ====  =========  ==============================================================
 
 After rst_core_n is released the sequencer enters CLEAR and then IDLE. A START
@@ -288,7 +289,8 @@ cycles = 8,192 cycles. The read data travels through the bank's capture
 register, a registered select in the channel of each bank pair, a registered
 select at each column's channel mouth and a final registered select in the
 normalizer, then through the pipelined multiply, rounding and saturation into
-the egress register. The normalizer holds a small output queue. The sequencer
+the egress register. The normalizer holds an output queue of eight entries
+besides the egress register. The sequencer
 reads a word only when the queue has room for it and for every word already in
 flight, so back-pressure on est_ready stalls the pass and never drops a beat.
 
