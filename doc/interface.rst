@@ -172,28 +172,21 @@ writes. Addresses not listed read as zero and ignore writes, with an OKAY
 response. "Datapath" registers can be written only in IDLE; a write to one in
 any other state gets an ERROR response and changes nothing.
 
-============  =========  ====  ========  =====================================
-Address       Name       Kind  Reset     Fields
-============  =========  ====  ========  =====================================
-0x000         CAP        RO    see text  3:0 lanes (LANES), 7:4 banks (8),
-                                         12:8 lines (16)
-0x004         CMD        WO    0         0 START, 1 END (write 1 to issue;
-                                         reads 0)
-0x008         STATUS     RO    0         2:0 state, 3 pilot table valid,
-                                         4 bist_ready
-0x00C         IRQ_STATUS W1C   0         0 done (a pass ended), 1 abort
-                                         (BIST aborted a period)
-0x010         IRQ_ENABLE RW    0         1:0 enables for IRQ_STATUS
-0x014         REPORTS    RW D  0x200     9:0 reports per period
-0x018         WINDOW     RW D  0         11:0 start tone, 18:16 log2 of
-                                         the decimation D
-0x01C         COUNT      RO    0         9:0 reports accepted in this
-                                         period, 17:16 period number mod 4
-0x100 + 4d    SEED d     RW D  d + 1     10:0 scrambler seed of line d
-0x140 + 4d    ROW d      RW D  d         4:0 Walsh-Hadamard row of line d
-0x180 + 4d    RECIP d    RW D  0x0080    15:0 reciprocal pilot power of
-                                         line d, 12 fraction bits
-============  =========  ====  ========  =====================================
+==========  ==========  ====  ========  ==============================================================
+Address     Name        Kind  Reset     Fields
+==========  ==========  ====  ========  ==============================================================
+0x000       CAP         RO    see text  3:0 lanes (LANES), 7:4 banks (8), 12:8 lines (16)
+0x004       CMD         WO    0         0 START, 1 END (write 1 to issue; reads 0)
+0x008       STATUS      RO    0         2:0 state, 3 pilot table valid, 4 bist_ready
+0x00C       IRQ_STATUS  W1C   0         0 done (a pass ended), 1 abort (BIST aborted a period)
+0x010       IRQ_ENABLE  RW    0         1:0 enables for IRQ_STATUS
+0x014       REPORTS     RW D  0x200     9:0 reports per period
+0x018       WINDOW      RW D  0         11:0 start tone, 18:16 log2 of the decimation D
+0x01C       COUNT       RO    0         9:0 reports accepted in this period, 17:16 period number mod 4
+0x100 + 4d  SEED d      RW D  d + 1     10:0 scrambler seed of line d
+0x140 + 4d  ROW d       RW D  d         4:0 Walsh-Hadamard row of line d
+0x180 + 4d  RECIP d     RW D  0x0080    15:0 reciprocal pilot power of line d, 12 fraction bits
+==========  ==========  ====  ========  ==============================================================
 
 "RW D" marks the datapath registers. d runs from 0 to 15.
 
