@@ -10,6 +10,17 @@ package vce_model_pkg;
   localparam int PASS_BEATS = 4096;
   localparam bit [10:0] FEEDBACK = 11'h500;
 
+  // Keep loop bounds in variables, because Verilator unrolls nested loops with constant bounds
+  // into code that takes many minutes to build
+  int line_count = LINES;
+  int tone_count = WINDOW_TONES;
+  int bank_count = BANKS;
+  int group_count = GROUPS;
+  int pair_count = PAIRS;
+  int sample_count = 8;
+  int symbol_count = 32;
+  int word_count = 512;
+
   typedef bit [10:0] gf2_matrix_t [11];
 
   typedef struct packed {
@@ -130,7 +141,7 @@ package vce_model_pkg;
 
     // Return to the state after rst_core_n
     function void core_reset();
-      for (int line = 0; line < LINES; line++) begin
+      for (int line = 0; line < line_count; line++) begin
         seed[line] = 11'(line + 1);
         row[line] = 5'(line);
         recip[line] = 16'h0080;
@@ -142,9 +153,9 @@ package vce_model_pkg;
     endfunction
 
     function void clear_sums();
-      for (int victim = 0; victim < LINES; victim++)
-        for (int line = 0; line < LINES; line++)
-          for (int tone = 0; tone < WINDOW_TONES; tone++) begin
+      for (int victim = 0; victim < line_count; victim++)
+        for (int line = 0; line < line_count; line++)
+          for (int tone = 0; tone < tone_count; tone++) begin
             sum_re[victim][line][tone] = 0;
             sum_im[victim][line][tone] = 0;
           end
@@ -157,10 +168,10 @@ package vce_model_pkg;
 
     // Walk every scrambler bit by bit through the window
     function void walk_serial();
-      for (int line = 0; line < LINES; line++) begin
+      for (int line = 0; line < line_count; line++) begin
         bit [10:0] state = seed[line];
         int unsigned tone = 0;
-        for (int k = 0; k < WINDOW_TONES; k++) begin
+        for (int k = 0; k < tone_count; k++) begin
           while (tone < window_tone(k)) begin
             state = lfsr_step(lfsr_step(state));
             tone++;
@@ -176,7 +187,7 @@ package vce_model_pkg;
       gf2_matrix_t sixteen_tones = step_matrix(32);
       int unsigned decimation = 1 << log2_decimation;
       int mismatches = 0;
-      for (int line = 0; line < LINES; line++) begin
+      for (int line = 0; line < line_count; line++) begin
         bit [10:0] state = seed[line];
         int unsigned remaining = window_start;
         while (remaining >= 16) begin
@@ -187,7 +198,7 @@ package vce_model_pkg;
           state = matrix_apply(one_tone, state);
           remaining--;
         end
-        for (int k = 0; k < WINDOW_TONES; k++) begin
+        for (int k = 0; k < tone_count; k++) begin
           if (quadrant_of(state) != quadrant[line][k]) begin
             $display("BENCH FAIL: model: line %0d tone %0d matrix walk q=%0d, serial q=%0d",
                      line, window_tone(k), quadrant_of(state), quadrant[line][k]);
@@ -214,11 +225,11 @@ package vce_model_pkg;
 
     // Accumulate one ingress beat
     function void add_beat(ingress_beat_t beat);
-      for (int sample = 0; sample < 8; sample++) begin
+      for (int sample = 0; sample < sample_count; sample++) begin
         int k = 8 * beat.group + sample;
         int re = int'($signed(beat.data[16 * sample +: 8])) <<< beat.scale;
         int im = int'($signed(beat.data[16 * sample + 8 +: 8])) <<< beat.scale;
-        for (int line = 0; line < LINES; line++) begin
+        for (int line = 0; line < line_count; line++) begin
           int term_re;
           int term_im;
           bit clamped;
@@ -257,10 +268,10 @@ package vce_model_pkg;
     function void build_pass(ref egress_beat_t beats[$]);
       int count = 0;
       beats.delete();
-      for (int bank = 0; bank < BANKS; bank++)
-        for (int group = 0; group < GROUPS; group++)
-          for (int victim = 0; victim < LINES; victim++)
-            for (int pair = 0; pair < PAIRS; pair++) begin
+      for (int bank = 0; bank < bank_count; bank++)
+        for (int group = 0; group < group_count; group++)
+          for (int victim = 0; victim < line_count; victim++)
+            for (int pair = 0; pair < pair_count; pair++) begin
               egress_beat_t beat;
               bit saturated = 1'b0;
               int k = 8 * group + bank;
