@@ -22,7 +22,7 @@
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "vce_tb",
     "files": ["tb/vce_model.sv", "tb/vce_tb.sv"],
