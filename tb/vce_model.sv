@@ -133,7 +133,6 @@ package vce_model_pkg;
     int sum_re [LINES][LINES][WINDOW_TONES];
     int sum_im [LINES][LINES][WINDOW_TONES];
     int unsigned periods_ended;
-    int unsigned beats_added;
 
     function new();
       core_reset();
@@ -159,7 +158,6 @@ package vce_model_pkg;
             sum_re[victim][line][tone] = 0;
             sum_im[victim][line][tone] = 0;
           end
-      beats_added = 0;
     endfunction
 
     function int unsigned window_tone(int k);
@@ -247,7 +245,6 @@ package vce_model_pkg;
           sum_im[beat.victim][line][k] = clamp(longint'(sum_im[beat.victim][line][k]) + term_im, 16, clamped);
         end
       end
-      beats_added++;
     endfunction
 
     // Give the SRAM word of a bank and address as the banks hold it
