@@ -29,7 +29,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=backtoback",
+      "+test=saturation",
+      "+test=ahb",
+      "+test=resets +part=traffic",
+      "+test=resets +part=bridge",
+      "+test=bist",
+      "+test=period_end"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/vce_model.sv",
