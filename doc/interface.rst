@@ -190,6 +190,10 @@ Address     Name        Kind  Reset     Fields
 
 "RW D" marks the datapath registers. d runs from 0 to 15.
 
+COUNT[9:0] is cleared when ACCUM begins and when BIST aborts a period. After a
+period it keeps that period's count until the next ACCUM, so it still holds
+the old count during the sweep of a START.
+
 Writing 1 to an IRQ_STATUS bit clears it. A bit that is set by the hardware in
 the same cycle as a clearing write stays set. ahb_irq follows
 (IRQ_STATUS & IRQ_ENABLE) != 0 through a clk_core register and a synchronizer
