@@ -490,3 +490,25 @@ register after E + 2, in the pair select after E + 3, in the column select
 after E + 4 and in the normalizer's select after E + 5. A BIST request sampled
 at the port at edge P reaches the bank's register at P + 1, and its word is in
 bist_dout after P + 6.
+
+Size
+----
+
+The plan estimated about 22,700 cells at LANES = 2, clock tree, hold cells and
+port buffers included. The first synthesis of the full RTL (run s01) counted
+21,084 cells at LANES = 2 and 19,435 at LANES = 1, 4,496 and 4,472 of them
+flip-flops. LANES = 2 comes nearer the requirements' 31,000 cells and is the
+value the block is built with. The first routed layout (run g01) holds 28,287
+placed cells, since the clock tree, the port buffers and about 980 hold
+buffers come on top. The design is not padded to reach 31,000 cells.
+
+The locked limits set cells = 62,000 and describe it as a ceiling of twice the
+planned size. The sign-off command reads that number as the planned size and
+allows 1.5 times it, so the limit misstates the plan. It is listed as an open
+item.
+
+Floorplan
+---------
+
+The outline, the SRAM stack, the channels, the placement regions, the pins
+and the power grid are derived in :doc:`floorplan`.
