@@ -40,7 +40,8 @@
       "+test=resets +part=traffic",
       "+test=resets +part=bridge",
       "+test=bist",
-      "+test=period_end"
+      "+test=period_end",
+      "+test=collisions"
     ]
   },
   "spec": "doc/specification.rst",

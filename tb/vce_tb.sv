@@ -34,6 +34,12 @@ module vce_tb;
   localparam real RESET_LENGTH = 80.0;
   localparam int SWEEP_CYCLES = 512;
 
+  // The pilot walk takes at most 551 cycles and runs beside the 512-cycle sweep
+  localparam int ACCUM_LIMIT = 600;
+
+  localparam int ACTION_BIST = 0;
+  localparam int ACTION_BEAT = 1;
+
   // Ports
   logic clk_core = 1'b0;
   logic hclk = 1'b0;
@@ -95,6 +101,7 @@ module vce_tb;
   // Values for the ports that the bench's steps drive
   logic rst_core_n_drive = 1'b1;
   logic hresetn_drive = 1'b1;
+  logic scan_mode_drive = 1'b0;
   logic ahb_sel_drive = 1'b0;
   logic [11:0] ahb_addr_drive = '0;
   logic [1:0] ahb_trans_drive = 2'b00;
@@ -120,6 +127,7 @@ module vce_tb;
   always @(ports_changed) begin
     rst_core_n = rst_core_n_drive;
     hresetn = hresetn_drive;
+    scan_mode = scan_mode_drive;
     ahb_sel = ahb_sel_drive;
     ahb_addr = ahb_addr_drive;
     ahb_trans = ahb_trans_drive;
@@ -155,7 +163,7 @@ module vce_tb;
 
   clocking core_cb @(posedge clk_core);
     default input #1step;
-    input rst_core_n, err_valid, err_ready, est_valid, est_ready, est_data, est_tag;
+    input rst_core_n, scan_mode, err_valid, err_ready, est_valid, est_ready, est_data, est_tag;
     input bist_en, bist_ready, bist_dout, bist_men, bist_wen, bist_ren, bist_sel, bist_addr, bist_din, bist_bm;
   endclocking
 
@@ -171,6 +179,8 @@ module vce_tb;
   int errors = 0;
   bit checks_armed = 1'b0;
   longint unsigned core_cycle = 0;
+  realtime core_edge_time = 0;
+  realtime core_edge_period = 8.333;
   int lanes = 2;
   vce_model model;
 
@@ -287,6 +297,11 @@ module vce_tb;
   int unsigned interval_max = 0;
   bit bist_abort_armed = 1'b0;
   longint unsigned bist_rise_cycle = 0;
+  bit count_cleared = 1'b1;
+  int unsigned held_count = 0;
+  bit accum_watch = 1'b0;
+  longint unsigned sweep_end_earliest = 0;
+  longint unsigned accum_deadline = 0;
 
   // Egress state
   egress_beat_t egress_expected [$];
@@ -414,7 +429,12 @@ module vce_tb;
       bist_fall_latency = bist_en_low_edges;
     bist_ready_previous = core_cb.bist_ready;
 
-    if (core_cb.bist_ready && core_cb.bist_men) begin
+    if (core_cb.bist_ready && core_cb.bist_men && core_cb.scan_mode) begin
+      // The SRAMs are deselected, so a read brings no new word
+      if (core_cb.bist_ren)
+        bist_dout_known = 1'b0;
+    end
+    else if (core_cb.bist_ready && core_cb.bist_men) begin
       bit [63:0] din = {8{core_cb.bist_din}};
       bit [63:0] mask = {8{core_cb.bist_bm}};
       if (core_cb.bist_wen)
@@ -434,9 +454,23 @@ module vce_tb;
     forever begin
       @(core_cb);
       core_cycle++;
+      core_edge_period = $realtime - core_edge_time;
+      core_edge_time = $realtime;
       if (checks_armed) begin
         bit accepted;
         accepted = core_cb.err_valid && core_cb.err_ready;
+
+        // ACCUM after a START, once the sweep and the walk have ended
+        if (accum_watch && core_cb.err_ready) begin
+          if (core_cycle < sweep_end_earliest)
+            fail($sformatf("err_ready high %0d cycles after the START's address phase, before its sweep could end",
+                           core_cycle + SWEEP_CYCLES - sweep_end_earliest));
+          accum_watch = 1'b0;
+        end
+        else if (accum_watch && core_cycle > accum_deadline) begin
+          fail($sformatf("err_ready still low %0d cycles after START", ACCUM_LIMIT));
+          accum_watch = 1'b0;
+        end
 
         // Ingress handshake
         if (accepted_last_edge && core_cb.err_ready)
@@ -530,6 +564,7 @@ module vce_tb;
 
   bit ahb_busy = 1'b0;
   realtime ahb_address_time = 0;
+  longint unsigned ahb_address_cycle = 0;
   realtime ahb_complete_time = 0;
   bit [11:0] vector_table [44];
 
@@ -645,6 +680,7 @@ module vce_tb;
           fatal($sformatf("address phase of %s never taken", register_name(address)));
       end
       ahb_address_time = $realtime;
+      ahb_address_cycle = core_cycle;
 
       // Wait for the end of the data phase
       @(negedge hclk);
@@ -758,6 +794,8 @@ module vce_tb;
       report_open = 1'b0;
       end_requested = 1'b0;
       bist_abort_armed = 1'b0;
+      count_cleared = 1'b1;
+      accum_watch = 1'b0;
       bist_reads.delete();
       bist_dout_known = 1'b0;
       model.core_reset();
@@ -824,6 +862,8 @@ module vce_tb;
       if (mismatches != 0)
         fail($sformatf("model: matrix walk differs from the bit-serial walk at %0d tones", mismatches));
       reports_limit = shadow[REPORTS][9:0];
+      held_count = count_cleared ? 0 : reports_seen;
+      count_cleared = 1'b0;
       reports_seen = 0;
       report_open = 1'b0;
       end_requested = 1'b0;
@@ -833,10 +873,19 @@ module vce_tb;
       interval_max = 0;
     endtask
 
+    // Check COUNT, which keeps the last period's count during the sweep
+    static task automatic expect_count(int unsigned reports, string label);
+      expect_register(COUNT, {14'd0, 2'(model.periods_ended), 6'd0, 10'(reports)}, label);
+    endtask
+
     static task automatic issue_start();
       pass_owed = 1'b1;
       write_register(CMD, 32'h1);
+      sweep_end_earliest = ahb_address_cycle + SWEEP_CYCLES;
+      accum_deadline = core_cycle + ACCUM_LIMIT;
+      accum_watch = 1'b1;
       ingress_closed = 1'b0;
+      expect_count(held_count, "during the sweep of a START");
     endtask
 
     static task automatic wait_ingress_closed(int unsigned limit_cycles, string label);
@@ -1711,6 +1760,7 @@ module vce_tb;
       bist_rise_cycle = core_cycle + 1;
       bist_abort_armed = 1'b1;
       pass_owed = 1'b0;
+      count_cleared = 1'b1;
       bist_request(1'b1, 1'b0, 3, 17, 8'h5A, 8'hFF);
       bist_request(1'b1, 1'b0, 4, 200, 8'h5A, 8'hFF);
       bist_idle();
@@ -1842,6 +1892,313 @@ module vce_tb;
         fail($sformatf("COUNT %0d after END in a report, expected 3", value[9:0]));
       finish_period("END in a report");
     endtask
+
+    // Test: colliding requests, scan mode and COUNT
+    // Run one transfer and act before clk_core edge C1 + offset, where C1 is the first clk_core edge after
+    // the hclk edge that follows the address phase. The slave raises its request to the core at that hclk
+    // edge, so a given offset always meets the access at the same core edge.
+    static task automatic timed_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                                       input int offset, input int action, input ingress_beat_t beat,
+                                       output bit [31:0] rdata, output ahb_result_t result);
+      realtime issued;
+
+      // Let the acknowledge of the last access fall, so that the request rises at once
+      repeat (8) @(posedge hclk);
+      issued = $realtime;
+      fork
+        ahb_access(write, address, wdata, rdata, result);
+        begin
+          realtime target;
+          realtime act_time;
+          int edges;
+          wait (ahb_address_time > issued);
+          edges = int'($floor((ahb_address_time + HCLK_PERIOD - core_edge_time) / core_edge_period)) + 1 + offset;
+          target = core_edge_time + edges * core_edge_period;
+
+          // Act a nanosecond ahead of the falling edge before the target
+          act_time = target - core_edge_period / 2.0 - 1.0;
+          if (act_time < $realtime)
+            fatal($sformatf("offset %0d lies before the address phase", offset));
+          #(act_time - $realtime);
+          if (action == ACTION_BIST) begin
+            bist_en_drive = 1'b1;
+            apply_ports();
+            bist_rise_cycle = core_cycle + 1;
+            bist_abort_armed = 1'b1;
+          end
+          else
+            ingress_queue.push_back(beat);
+        end
+      join
+      if (result != RESP_OKAY)
+        fail($sformatf("timed access to %s ended %s", register_name(address), result_name(result)));
+    endtask
+
+    static task automatic raise_bist_en();
+      @(negedge clk_core);
+      bist_en_drive = 1'b1;
+      apply_ports();
+      bist_rise_cycle = core_cycle + 1;
+      bist_abort_armed = 1'b1;
+    endtask
+
+    // Change scan_mode only while no BIST request is on its way to the SRAMs
+    static task automatic set_scan_mode(bit value);
+      repeat (4) @(posedge clk_core);
+      @(negedge clk_core);
+      scan_mode_drive = value;
+      apply_ports();
+      repeat (4) @(posedge clk_core);
+    endtask
+
+    // Hand the SRAMs back with scan_mode high, so that the sweep after BIST is deselected
+    static task automatic bist_exit_in_scan_mode(string label);
+      set_scan_mode(1'b1);
+      bist_exit(label);
+      set_scan_mode(1'b0);
+    endtask
+
+    // Start a period, let it reach ACCUM and abort it with bist_en at an offset from a transfer
+    static task automatic abort_at_offset(bit write, bit [11:0] address, bit [31:0] wdata, int offset,
+                                          output bit [31:0] rdata);
+      ahb_result_t result;
+      string label = $sformatf("abort at offset %0d", offset);
+      prepare_period();
+      issue_start();
+      wait_state(STATE_ACCUM, 4 * SWEEP_CYCLES, label);
+      repeat (8) @(posedge clk_core);
+      bist_ready_allowed = 0;
+      pass_owed = 1'b0;
+      count_cleared = 1'b1;
+      timed_access(write, address, wdata, offset, ACTION_BIST, '0, rdata, result);
+      wait_bist_ready(400, label);
+      bist_exit(label);
+    endtask
+
+    static task automatic test_collisions();
+      bit [31:0] value;
+      ahb_result_t result;
+      int first_idle = 99;
+      int first_unseen = 99;
+      bit beat_taken [int];
+      int last_taken = -1;
+
+      // A short period leaves a count behind
+      note("a short period, whose count BIST in IDLE must keep");
+      traffic_period(5, 0, 0);
+      finish_period("first period");
+
+      // bist_en in IDLE
+      note("bist_en in IDLE aborts nothing");
+      bist_ready_allowed = 0;
+      raise_bist_en();
+      wait_bist_ready(400, "entry in IDLE");
+      expect_status(STATE_BIST, 1'b1, "entry in IDLE");
+      expect_register(IRQ_STATUS, 32'h0, "IRQ_STATUS after BIST in IDLE");
+      expect_count(5, "COUNT after BIST in IDLE");
+
+      // BIST writes in scan mode
+      note("BIST patterns in every word, then BIST writes in scan mode, which the deselected SRAMs ignore");
+      clear_bist_memory();
+      for (int bank = 0; bank < bank_count; bank++)
+        for (int address = 0; address < word_count; address++)
+          bist_request(1'b1, 1'b0, bank, address, 8'(random_word() | 32'h11), 8'hFF);
+      bist_idle();
+      set_scan_mode(1'b1);
+      for (int access = 0; access < 300; access++)
+        bist_request(1'b1, 1'b0, random_below(BANKS), random_below(512), 8'(random_word()), 8'hFF);
+      bist_idle();
+      set_scan_mode(1'b0);
+
+      // The sweep after BIST in scan mode
+      note("the sweep after BIST writes nothing while scan_mode is high");
+      bist_exit_in_scan_mode("exit in scan mode");
+      bist_ready_allowed = 0;
+      raise_bist_en();
+      wait_bist_ready(400, "entry after a sweep in scan mode");
+      bist_read_all("after a sweep in scan mode");
+      bist_exit_in_scan_mode("second exit in scan mode");
+
+      // bist_en during the sweep of a START
+      note("bist_en during the sweep of a START: the sweep finishes, then the abort");
+      write_register(REPORTS, 4);
+      prepare_period();
+      issue_start();
+      repeat (150) @(posedge clk_core);
+      bist_ready_allowed = sweep_end_earliest;
+      pass_owed = 1'b0;
+      accum_watch = 1'b0;
+      count_cleared = 1'b1;
+      raise_bist_en();
+      expect_count(held_count, "COUNT in the sweep with bist_en high");
+      wait_bist_ready(2 * SWEEP_CYCLES, "entry during the sweep of a START");
+      expect_status(STATE_BIST, 1'b1, "entry during the sweep of a START");
+      expect_register(IRQ_STATUS, 32'h2, "IRQ_STATUS after BIST during the sweep of a START");
+      expect_count(0, "COUNT after the abort");
+      clear_bist_memory();
+      bist_read_all("after the sweep of a START");
+      bist_exit("entry during the sweep of a START");
+      write_register(IRQ_STATUS, 32'h2);
+
+      // START and bist_en together
+      note("a short period, whose count a START keeps until its abort");
+      traffic_period(3, 0, 0);
+      finish_period("period before START and bist_en");
+      note("STATUS reads while bist_en rises in IDLE find the edge of a register write");
+      for (int offset = -2; offset <= 3; offset++) begin
+        string label = $sformatf("STATUS read at offset %0d", offset);
+        bist_ready_allowed = 0;
+        timed_access(1'b0, STATUS, '0, offset, ACTION_BIST, '0, value, result);
+        if (value[2:0] == 3'(STATE_BIST) && first_idle != 99)
+          fail($sformatf("%s shows BIST after an earlier offset showed IDLE", label));
+        else if (value[2:0] == 3'(STATE_IDLE) && first_idle == 99)
+          first_idle = offset;
+        else if (value[2:0] != 3'(STATE_IDLE) && value[2:0] != 3'(STATE_BIST))
+          fail($sformatf("%s shows state %0d", label, value[2:0]));
+        wait_bist_ready(400, label);
+        bist_exit(label);
+      end
+      if (first_idle == 99 || first_idle == -2)
+        fatal("the STATUS reads did not show both BIST and IDLE");
+      note($sformatf("the reads show bist_en up to offset %0d, so START and bist_en meet at offset %0d",
+                     first_idle - 1, first_idle + 1));
+      expect_count(3, "COUNT after BIST in IDLE");
+
+      for (int offset = first_idle; offset <= first_idle + 2; offset++) begin
+        bit taken = offset > first_idle;
+        string label;
+        if (offset == first_idle)
+          label = "START a cycle after bist_en";
+        else if (offset == first_idle + 1)
+          label = "START and bist_en together";
+        else
+          label = "START a cycle before bist_en";
+        note(label);
+        prepare_period();
+        bist_ready_allowed = taken ? core_cycle + SWEEP_CYCLES : 0;
+        timed_access(1'b1, CMD, 32'h1, offset, ACTION_BIST, '0, value, result);
+        expect_count(held_count, $sformatf("%s: COUNT after START", label));
+        wait_bist_ready(2 * SWEEP_CYCLES + 400, label);
+        expect_status(STATE_BIST, 1'b1, label);
+        expect_register(IRQ_STATUS, taken ? 32'h2 : 32'h0, $sformatf("%s: IRQ_STATUS", label));
+        if (taken)
+          count_cleared = 1'b1;
+        else
+          reports_seen = held_count;
+        expect_count(taken ? 0 : held_count, $sformatf("%s: COUNT in BIST", label));
+        bist_exit(label);
+        if (!taken) begin
+          repeat (SWEEP_CYCLES) @(posedge clk_core);
+          expect_status(STATE_IDLE, 1'b0, $sformatf("%s: stopped after BIST", label));
+        end
+        write_register(IRQ_STATUS, 32'h2);
+      end
+
+      // IRQ_STATUS.abort set in the cycle of its clearing write
+      note("IRQ_STATUS reads while bist_en aborts a period find the edge at which the abort is set");
+      write_register(REPORTS, 0);
+      for (int offset = -2; offset <= 3; offset++) begin
+        abort_at_offset(1'b0, IRQ_STATUS, '0, offset, value);
+        if (value[1] && first_unseen != 99)
+          fail($sformatf("IRQ_STATUS read at offset %0d sees the abort after an earlier offset missed it", offset));
+        else if (!value[1] && first_unseen == 99)
+          first_unseen = offset;
+        expect_register(IRQ_STATUS, 32'h2, $sformatf("IRQ_STATUS after the abort at offset %0d", offset));
+        write_register(IRQ_STATUS, 32'h2);
+      end
+      if (first_unseen == 99 || first_unseen == -2)
+        fatal("the IRQ_STATUS reads did not both see and miss the abort");
+      note($sformatf("the reads miss the abort from offset %0d, where it is set in the cycle of the access",
+                     first_unseen));
+
+      for (int offset = first_unseen - 1; offset <= first_unseen + 1; offset++) begin
+        bit kept = offset >= first_unseen;
+        string label;
+        if (offset < first_unseen)
+          label = "clearing write a cycle after the abort";
+        else if (offset == first_unseen)
+          label = "clearing write in the cycle of the abort";
+        else
+          label = "clearing write a cycle before the abort";
+        note(label);
+        abort_at_offset(1'b1, IRQ_STATUS, 32'h2, offset, value);
+        expect_register(IRQ_STATUS, kept ? 32'h2 : 32'h0, label);
+        write_register(IRQ_STATUS, 32'h2);
+      end
+
+      // END reaching the ingress on the edge of a beat
+      note("END and the first beat of a report at offsets around the edge at which the END reaches the ingress");
+      for (int offset = 1; offset <= 5; offset++) begin
+        int victim = random_below(LINES);
+        int symbol = random_below(32);
+        int scale = random_below(8);
+        int unsigned beats_before;
+        int unsigned reports_before;
+        string label = $sformatf("END with a beat at offset %0d", offset);
+        prepare_period();
+        issue_start();
+        wait_state(STATE_ACCUM, 4 * SWEEP_CYCLES, label);
+        if (offset == 1)
+          expect_count(0, "COUNT when ACCUM begins");
+
+        // Let the reports left waiting by the last round in first
+        while (ingress_queue.size() > 0 || ingress_holding)
+          @(posedge clk_core);
+        repeat (40) @(posedge clk_core);
+        beats_before = period_beats;
+        reports_before = reports_seen;
+        timed_access(1'b1, CMD, 32'h2, offset, ACTION_BEAT, make_beat(victim, 0, symbol, scale, 1'b0, random_samples(128)),
+                     value, result);
+        end_requested = 1'b1;
+        if (!report_open)
+          ingress_closed = 1'b1;
+        beat_taken[offset] = period_beats > beats_before;
+        ingress_queue.push_back(make_beat(victim, 1 + random_below(3), symbol, scale, 1'b1, random_samples(128)));
+        queue_report((victim + 1) % LINES, random_below(32), random_below(8), 1, 128);
+        wait_ingress_closed(2000, label);
+        repeat (100) @(posedge clk_core);
+        if (beat_taken[offset] && reports_seen != reports_before + 1)
+          fail($sformatf("%s: the report that the beat opened did not end with its err_last", label));
+        if (!beat_taken[offset] && reports_seen != reports_before)
+          fail($sformatf("%s: a report entered after END", label));
+        if (!ingress_holding)
+          fail($sformatf("%s: no beat is waiting after END", label));
+        expect_count(reports_seen, label);
+        finish_period(label);
+        if (beat_taken[offset])
+          note($sformatf("%s: the beat opened a report, and END waited for its err_last", label));
+        else
+          note($sformatf("%s: the beat waits for the next period", label));
+      end
+      foreach (beat_taken[offset])
+        if (beat_taken[offset]) begin
+          if (last_taken != offset - 1 && offset != 1)
+            fail($sformatf("the beat at offset %0d was taken after one at an earlier offset was refused", offset));
+          last_taken = offset;
+        end
+      if (last_taken < 1 || last_taken == 5)
+        fatal("the offsets did not reach both a taken and a refused beat");
+      note($sformatf("offset %0d is the last whose beat was taken, on the edge at which END reached the ingress",
+                     last_taken));
+
+      // The waiting reports make the next period
+      note("the waiting reports make a period of their own");
+      queued_period();
+      finish_period("waiting reports");
+
+      // rst_core_n in scan mode
+      note("rst_core_n with scan_mode high: the slave takes an access in the first hclk cycle after it");
+      set_scan_mode(1'b1);
+      @(negedge hclk);
+      pulse_core_reset();
+      ahb_access(1'b0, REPORTS, '0, value, result, 3'b010, 1'b1);
+      if (result != RESP_OKAY || value !== register_reset[REPORTS])
+        fail($sformatf("access in the first hclk cycle after rst_core_n in scan mode: %s, REPORTS %08h",
+                       result_name(result), value));
+      set_scan_mode(1'b0);
+      wait_state(STATE_IDLE, 4 * SWEEP_CYCLES, "after rst_core_n in scan mode");
+      compare_registers("after rst_core_n in scan mode", 1'b1);
+    endtask
   endclass
 
   // Main sequence
@@ -1900,6 +2257,7 @@ module vce_tb;
           vce_bench::test_resets_traffic();
       "bist": vce_bench::test_bist();
       "period_end": vce_bench::test_period_end();
+      "collisions": vce_bench::test_collisions();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 
