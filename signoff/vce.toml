@@ -86,6 +86,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched into eight chains after the floorplan"
 
+# Unreachable state codes
+[[coverage.exclude]]
+module = "vce_ahb"
+text = ["default: begin"]
+reason = "phase is only ever assigned the five codes of its type and resets to IDLE, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "vce_sequencer"
+text = ["default: begin"]
+reason = "state is only ever assigned the codes 0 to 5 and resets to CLEAR, so codes 6 and 7 never occur"
+
 # Power
 [power]
 mode = "func"
