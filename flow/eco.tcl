@@ -24,8 +24,11 @@ set hold_slack [worst_slack -min]
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns on extracted wires" $setup_slack $hold_slack]
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   puts "eco: nothing to repair"
-  file copy -force $::env(ROUTED_DB) $stage_out/$design.odb
-  file copy -force [file rootname $::env(ROUTED_DB)].def $stage_out/$design.def
+  foreach extension {odb def} {
+    set copy $stage_out/$design.$extension
+    file copy -force [file rootname $::env(ROUTED_DB)].$extension $copy
+    file mtime $copy [clock seconds]
+  }
   exit
 }
 global_route -start_incremental
