@@ -8,9 +8,12 @@ raised so that the wire term dropped out, and the same netlist as run p01.
 
 Global routing at placement found the channels' Metal5 and Metal3 overfull::
 
-    [INFO GRT-9010] 6471 gcell edges exceed the adjusted capacity by 14915 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (2462.4, 763.2) (2491.2, 792.0) um: 134% of what detailed routing can fill; 4.3% of the die is above 100%.
     Metal5          599954        166731           27.79%             5 /  0 / 7343
+
+The router's summary put 14,915 tracks over the adjusted capacity on 6,471
+gcell edges, with the tightest area (2462.4, 763.2) to (2491.2, 792.0) at 134%
+and 4.3% of the die above 100%. Its own lines are in
+``tools/logs/c01_v01_global_route.txt``.
 
 Each channel has about 180 mouth nets, and each of its SRAMs has 348 signal
 pins along the channel, so the channel's horizontal tracks, not its rows,

@@ -16,7 +16,10 @@ The DEF then read, but setup at placement failed on every SRAM read and the
 channels filled up::
 
     timing: func clk_core max slack -0.841 ns from u_bank5.u_sram.u_macro/A_DOUT[32] to u_bank5.read_data[32]$_DFF_P_/D
-    [INFO GRT-9011] Tightest area (2376.0, 835.2) (2404.8, 864.0) um: 208% of what detailed routing can fill; 6.5% of the die is above 100%.
+
+Global routing put the tightest area at 208% of what detailed routing can
+fill, with 6.5% of the die above 100% (the router's own line is in
+``tools/logs/c01_v01_global_route.txt``).
 
 The platform's SRAM Liberty differs from the kit's in one line, the
 capacitance limit of the A_DOUT pins, which it writes as the string
