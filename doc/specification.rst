@@ -178,8 +178,9 @@ Code  State      What happens
 2     ACCUM      the ingress is open and beats are accumulated
 3     DRAIN      the ingress is closed; the last beat's updates finish
 4     PASS       the normalize-and-clear pass runs and beats leave on egress
-5     BIST       BIST is requested or under way; shown from the cycle
-                 after bist_en is registered, before bist_ready rises
+5     BIST       BIST is requested or under way; entered from IDLE and
+                 ACCUM when bist_en is registered, and from CLEAR and
+                 PASS when they end, before bist_ready rises
 ====  =========  ==============================================================
 
 After rst_core_n is released the sequencer enters CLEAR and then IDLE. A START
