@@ -24,7 +24,7 @@ step() {
 }
 
 # Bench, mutants and the lock
-step function signoff run signoff/vce.toml --only lock,design,bench,mutants --out build/ci/so_function
+step function signoff run signoff/vce.toml --only lock,design,bench,coverage,mutants --out build/ci/so_function
 
 # Synthesis and the flow through global placement
 step flow make place
