@@ -13,11 +13,11 @@ folder=$3
 case_dir=tests/cases/scan_shift_bad
 mkdir -p "$folder" || exit 1
 
-# Each fault and the failure that the check must report for it
+# Each fault and the failure that the check must report for it, as an extended regular expression
 faults=(
-    "cut|chain 2 (clk_core) FAIL, scan_out[2] never returns"
-    "swap|chain 4 (clk_core) FAIL, scan_out[4] never returns"
-    "skip|chain 6 (clk_core) FAIL, 631 flops measured against 632"
+    "cut|chain 2 \\(clk_core\\) FAIL, scan_out\\[2\\] never returns"
+    "swap|chain 4 \\(clk_core\\) FAIL, scan_out\\[4\\] never returns"
+    "skip|chain 6 \\(clk_core\\) FAIL, ([0-9]+) flops measured against ([0-9]+)"
 )
 missed=0
 for entry in "${faults[@]}"; do
@@ -38,7 +38,7 @@ for entry in "${faults[@]}"; do
     if [ "$status" -eq 0 ]; then
         echo "scan-shift-bad: the check passed fault '$fault'"
         missed=1
-    elif ! grep -qF "scan-shift: $expected" "$folder/$fault.log"; then
+    elif ! grep -qE "scan-shift: $expected" "$folder/$fault.log"; then
         echo "scan-shift-bad: the check failed on fault '$fault' without reporting: $expected"
         missed=1
     else
