@@ -69,7 +69,8 @@ Findings of the plan's review
      - serious
      - The channel and band heights follow from the measured outline, and the
        floorplan document shows the stack fits.
-     - the first floorplan run (runs/) and the floorplan check in CI
+     - runs p01 and c01 (the stack fits with 93.66 um to spare) and the
+       floorplan check in CI
    * - R6
      - Eight 64-bit read-outs converge on a normalizer above the west column
        and overflow the cut there.
@@ -77,7 +78,8 @@ Findings of the plan's review
      - The normalizer sits at the north-west corner of the middle column. Each
        pair selects its bank in its channel and each column its pair at the
        channel mouth, so 64 bits a column reach it.
-     - global-route congestion of the placement runs (runs/)
+     - global-route congestion of runs p01 and g01 (0.2% and 0.0% of the
+       die over capacity)
    * - R7
      - A channel mouth carries two read-outs, a 141-bit BIST broadcast and two
        banks' lanes, close to the usable tracks.
@@ -85,14 +87,15 @@ Findings of the plan's review
      - Pilot bits go per update, each bank scales its own sample, and BIST
        data is an 8-bit background repeated in each bank. The floorplan
        document counts the wires at each mouth.
-     - global-route overflow map (runs/)
+     - the wire count at each mouth in the floorplan document (34% of the
+       mouth's tracks) and run c01
    * - R8
      - The size estimate leaves out the clock tree, hold cells and port
        buffers and cannot reach 31,000 cells.
      - moderate
      - The first synthesis counts the real figure, which sets LANES, and the
        specification records it.
-     - the first synthesis (runs/)
+     - run s01 and the specification's Size section
    * - R9
      - With the read, read, write, write schedule no read falls inside an
        update, so a forwarding mux would never select.
