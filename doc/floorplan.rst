@@ -311,6 +311,125 @@ Die over 100%               0.3%
 Tightest place              130%, east end of channel 2
 ==========================  ==============
 
+Clock trees
+-----------
+
+The clock stage (``make clock``) starts from the placed design. It drops the
+placement regions, gives every port a buffer, builds the trees of clk_core and
+hclk, hangs each SRAM on the built clk_core tree and then repairs setup and
+hold. The figures of this section come from run g01 unless another run is
+named.
+
+Trees
+~~~~~
+
+Both clocks enter on the west edge, in the stretch of the upper west channel.
+Each tree is built from sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16, with an
+sg13g2_buf_16 at the root, and is routed on Metal3 to Metal5. The leaf
+clusters hold at most 8 sinks within 50 um, because the kit's Liberty limits
+every output to a fanout of 8, and the tree builder is held to a skew of
+0.15 ns.
+
+=========  ==========================================  =================
+Clock      Sinks                                       Clock gates
+=========  ==========================================  =================
+clk_core   every clk_core flop, 16 SRAM clock pins     34 sg13g2_slgcp_1
+hclk       74 flops (AHB-Lite slave and bridge half)    7 sg13g2_slgcp_1
+=========  ==========================================  =================
+
+Early SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+The SRAM's clock-to-output at the slow corner leaves no time for logic behind
+A_DOUT, and its inputs need up to 1.4 ns of hold there. Every SRAM is
+therefore clocked about 0.5 ns ahead of its bank's flops, which gives the read
+capture register more time and covers most of that hold time.
+
+The tree builder would balance the SRAM clock pins with the flops, so the
+clock stage takes A_CLK and A_BIST_CLK of all eight SRAMs off clk_core before
+it builds the tree. Once the tree stands, each SRAM gets an sg13g2_buf_8 of
+its own, placed in the channel about 15 um from the SRAM's clock pins, which
+drives both of them. The buffer's input joins the tree net that best meets the
+lead at the slow corner. A net is a candidate if its driver stands within
+400 um of the clock pins and it has fewer than 8 loads. Each candidate is
+judged by its driver's arrival plus 0.15 ns for the new buffer and 0.4 ps for
+every micron of wire, against the mean arrival at the bank's flops less
+0.5 ns.
+
+``make check-clock-latency`` measures the trees on the final layout with its
+extracted wires and the constraints' late derate:
+
+=========  ============  ============  ============  ============
+Corner     clk_core      clk_core      SRAM lead     hclk
+           insertion     flop skew     over its      insertion
+           (ns)          (ns)          bank (ns)     (ns)
+=========  ============  ============  ============  ============
+slow       0.960-1.653   0.141         0.556-0.643   0.927-1.005
+typical    0.622-1.091   0.105         0.357-0.412   0.610-0.660
+fast       0.427-0.770   0.093         0.238-0.277   0.434-0.464
+=========  ============  ============  ============  ============
+
+The lower end of the clk_core insertion delay is at the SRAM clock pins. The
+specification's limit is 2.7 ns at every corner, so the tree keeps 1.0 ns in
+hand at the slow corner. The lead shrinks with every other delay at the fast
+corner, where the SRAM inputs still meet hold.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The clock stage drops the placement regions before it builds the trees. The
+legalizer keeps a region's rows for the region's members, and the tree's
+buffers belong to no region. In run t01, which kept the regions, every buffer
+meant for a channel was legalized into the first free rows beyond the SRAM,
+and the clock gates in the channels drove their subtrees across it. Every cell
+is placed by the time the regions go, and later steps only legalize, so the
+units stay where global placement put them.
+
+==============================  ==============  ==============
+Figure (slow corner, tree       t01, regions    Regions
+only, before repair)            kept            dropped
+==============================  ==============  ==============
+clk_core insertion delay (ns)   1.75 to 3.05    1.56 to 1.71
+clk_core skew (ns)              1.30            0.15
+Slowest clock edge at a flop    867             82
+(ps)
+Clock wire (mm)                 531             119
+Clock buffers                   1,549           1,512
+==============================  ==============  ==============
+
+Port buffers
+~~~~~~~~~~~~
+
+Every input that the logic reads and every output gets a buffer of its own
+before the trees are built. Sign-off asks for a buffer or a pad at every port
+that switches, and in run b01, the first routed layout, 97 ports failed that
+item, since their flop or gate met the port directly. The clock ports get no
+buffer, and the unread AHB-Lite inputs have no load to buffer. The repairs may
+later resize a port buffer or turn an input buffer into a delay cell, which
+still counts. The buffers cost the port paths little, since these keep over
+2 ns of setup slack.
+
+scan_en tree
+~~~~~~~~~~~~
+
+scan_en drives the SE pin of every scan flop and the SCE pin of every clock
+gate, over 4,500 pins in all. Its buffer tree comes from the design repair at
+placement, as described under `Scan`_, and is in place before the clock trees.
+From the clock stage on, the timing of every step frees scan_en from its case
+analysis, so that the repairs also see the shift paths and the tree's own
+delay.
+
+Hold padding
+~~~~~~~~~~~~
+
+Hold is repaired only once the trees stand, at the slow and fast corners
+together, after the tree and again on the global routes. The margin is
+0.05 ns, and the SRAM clock pins carry 0.1 ns more hold uncertainty, because
+the SRAM inputs' hold reads worse on the extracted wires than on the
+estimates. Run g01 added about 980 hold buffers this way, most of them on
+scan links and SRAM inputs, and sign-off found 0.048 ns of hold slack
+at the fast corner.
+
 Checking the floorplan
 ----------------------
 
