@@ -1,0 +1,232 @@
+VCE integration notes
+=====================
+
+The vce block is a hard macro of 2,491.20 x 1,251.18 um in IHP SG13G2, with
+eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. It has one supply pair,
+VDD and VSS, on TopMetal1, its signal pins on the north and west edges, and
+nothing on TopMetal2, which belongs to the chip. The function, ports and
+registers are given in :doc:`specification` and :doc:`interface`, and the
+layout in :doc:`floorplan`.
+
+Views
+-----
+
+The views are built from the checkout and are never committed. From a clean
+checkout, with the installed tools and the kit in ``$PDK_ROOT``, run::
+
+    make gds handoff
+    make check-handoff
+
+``make gds`` builds the layout from synthesis in about a minute on four
+threads, and ``make handoff`` writes the views to ``build/vce/handoff/`` from
+the final database. ``make check-handoff`` reads them back as the chip will read them
+and must end with ``check_handoff: all views passed``.
+
+====================  ========================================================
+File                  Contents
+====================  ========================================================
+vce.gds               the layout, with the kit's cell and SRAM layouts merged
+vce.lef               abstract: outline, pins and obstructions
+vce.v                 final netlist, flat, without fill cells and supply pins
+vce.spef              parasitics of the final layout
+vce_slow.lib          timing model at 1.08 V, 125 C
+vce_typical.lib       timing model at 1.20 V, 25 C
+vce_fast.lib          timing model at 1.32 V, -40 C
+vce_func.sdc          constraints of the functional mode
+vce_shift.sdc         constraints of the scan shift mode
+====================  ========================================================
+
+Abstract
+~~~~~~~~
+
+The abstract blocks Metal1 to TopMetal1 over the whole outline, so your router
+reaches the signal pins only from outside the north and west edges and the
+supply pins only from TopMetal2. TopMetal2 is left open. The pins carry the
+antenna figures of the nets behind them.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session with only its own corner loaded. Note that the
+kit's SRAM view of the fast corner is at -55 C and its cells' at -40 C. The
+models are of the functional mode, with scan_mode held at 0 and scan_en free,
+so that the scan ports have their checks and arcs too.
+
+The models carry no derate and no clock uncertainty, and no driver was set on
+their inputs. Apply your own derates and uncertainty to them as to any other
+cell. Every arc counts from the clock pin and includes the block's own clock
+tree, which the models also give as clock tree paths. Time the block with
+propagated clocks. With an ideal clock the arcs count from the block's
+internal flops and leave out its insertion delay.
+
+``make check-handoff`` reads the three models as the corners of one OpenSTA
+session and times them with a 20 fF load. Their clock-to-output, from the
+clock pin, is a sanity check of the views and no limit:
+
+==============  ========  ========  ========
+Port            Slow      Typical   Fast
+                (ns)      (ns)      (ns)
+==============  ========  ========  ========
+est_data[0]     2.074     1.327     0.900
+est_data[47]    2.134     1.365     0.926
+est_tag[15]     2.151     1.376     0.933
+est_valid       2.105     1.348     0.915
+err_ready       2.595     1.656     1.110
+ahb_readyout    1.616     1.043     0.714
+==============  ========  ========  ========
+
+These figures come from the layout of commit c7cfdf9. The check fails if a
+pin is missing or if any of these figures does not fall from slow to typical
+to fast, which is what a model written with several corners loaded would
+show.
+
+Parasitics
+~~~~~~~~~~
+
+The extraction rules of the flow hold one nominal model, so ``vce.spef`` is a
+single extraction that serves all three corners, and the timing models are
+built on it. Apply your own factors for the RC corners. The kit also carries
+minimum, nominal and maximum rule sets for OpenRCX, but on this layout they
+read about 2.7 times the wire capacitance of the flow's rules, and nothing in
+the flow or the sign-off uses them.
+
+Constraints
+~~~~~~~~~~~
+
+The constraint files are written from the block's own constraints, flat and
+resolved, with the clocks propagated. The mean clock arrival at the block's
+flops, from which every port budget counts, is given as the clock pin of the
+flop nearest the mean at all three corners (``-reference_pin``).
+
+Supply
+------
+
+The supply pins are the block's TopMetal1 straps. They are 4.0 um wide and
+run the full height of the block, and VSS and VDD alternate every 37.8 um.
+
+=====  =========  ======  ===================  ==========
+Net    Layer      Straps  First strap, x (um)  Pitch (um)
+=====  =========  ======  ===================  ==========
+VDD    TopMetal1  32      66.3                 75.6
+VSS    TopMetal1  33      28.5                 75.6
+=====  =========  ======  ===================  ==========
+
+Your grid must cross these straps with horizontal TopMetal2 straps, a VDD and
+VSS pair every 151.2 um, and join them with vias at every crossing of the same
+net. The block's static IR-drop analysis feeds the grid at exactly these
+crossings, and the positions are derived under Power grid in
+:doc:`floorplan`. Keep 5 um between your TopMetal2 straps where one is wider
+than 5 um and they run side by side for over 50 um (the kit's rule TM2.bR).
+
+The drop of 3% on each rail is shared between the block and the chip, since
+their drops add. The chip may use what the block leaves of it at the feed
+points.
+
+Clocks and resets
+-----------------
+
+=============  ===========================================================
+Port           Requirement
+=============  ===========================================================
+clk_core       120 MHz in the functional mode, 25 MHz in scan shift
+hclk           50 MHz in the functional mode, 25 MHz in scan shift,
+               asynchronous to clk_core
+rst_core_n     asserted and released at any time, since a synchronizer
+               inside retimes the release
+hresetn        asserted at any time, released synchronously to hclk, within
+               the AHB-Lite input budget
+=============  ===========================================================
+
+hresetn reaches the hclk flops without a synchronizer, so you must release it
+on an hclk edge, as AMBA requires and as the fabric does for its own AHB-Lite
+signals. Its recovery and removal are timed against hclk. Each reset must stay
+low for at least four cycles of each of the two clocks, 80 ns at the nominal
+rates, with both clocks running. The specification (Resets) gives the reason
+and what each reset does alone.
+
+Both clocks enter on the west edge and are driven in the budgets by an
+sg13g2_buf_4. The block's insertion delay from the clock pin is measured
+under Clock trees in :doc:`floorplan`.
+
+Pilot scrambler
+---------------
+
+The block correlates every victim's error with the pilots of all lines, and
+the line transmitters outside the block must rotate their pilots exactly as
+the block assumes, or the estimates of many tones come out turned by 90 or
+180 degrees. The specification (Pilots) defines the convention, which is
+repeated here for the transmitters:
+
+- The scrambler of line d is an 11-bit Galois LFSR with the polynomial
+  x^11 + x^9 + 1. It shifts towards bit 0, and bit 0 is the output. One step
+  is ``out = S[0]`` and ``S' = (S >> 1) ^ (out ? 11'h500 : 11'h000)``.
+- It is loaded with the SEED register of line d at tone 0 of every sync
+  symbol and takes exactly two steps per tone.
+- Tone t uses the two output bits of its two steps, b0 = S_t[0] and
+  b1 = S_t[1], where S_t is the state after 2t steps.
+- The rotation is the binary number q = 2 * b1 + b0 quarter turns
+  counterclockwise, and the pilot of tone t in symbol s is
+  w_d(s) * j^q, with w_d(s) = (-1)^popcount(ROW_d & s).
+
+A transmitter's scrambler must give these rotations:
+
+========  ==========================  =======  =======
+Seed      q(0) to q(7)                q(1000)  q(4095)
+========  ==========================  =======  =======
+0x001     1 0 0 0 2 2 0 0             3        0
+0x400     0 0 0 0 0 1 0 0             1        0
+0x7FF     3 3 3 3 1 0 0 0             0        3
+0x123     3 0 2 0 3 3 1 1             2        0
+========  ==========================  =======  =======
+
+A seed of zero gives q = 0 on every tone.
+
+Pins
+----
+
+All 306 interface pins are on the north edge in Metal4, every 2.88 um, west to
+east in the order of the neighbors' port lists: the estimate egress to the
+precoder, the error ingress from the error collector and the AHB-Lite port
+from the fabric. Every bus runs from bit 0 in the west. The clocks, resets,
+scan and BIST ports are on the west edge in Metal3, and the south and east
+edges have no pins. :doc:`floorplan` (Pins) gives the slots and coordinates,
+and ``flow/neighbors/`` holds the port lists.
+
+The east end of the north edge, past the AHB-Lite pins, keeps at least 70 pin
+slots free for the ECO, which moves the estimate bus there in the same bit
+order and moves no other pin. Plan the routes to the precoder for both
+positions until the chip floorplan is settled.
+
+Port budgets
+------------
+
+The block meets the budgets under Port timing in :doc:`interface`. Each
+counts from the mean clock arrival at the block's flops. An input delay is
+the time that the chip may take after that clock edge to bring an input to
+its pin, and an output delay is the time that the chip needs after the pin
+before its own clock edge. The budgets assume an sg13g2_buf_4 driving every
+input and 20 fF on every output. The ECO revision has wider budgets for the
+error ingress and the estimate egress, also given there.
+
+Not yet signed off
+------------------
+
+The block is not signed off yet. The last whole sign-off run (run g01) passed
+every check of the layout, timing and the decks, and failed on coverage, on
+mutants, on the declaration of hresetn and on its missing record, which later
+commits address. The block needs one more whole run that passes. ``signoff/pending`` lists one
+open item, the locked cell limit: it is described as a ceiling of twice the
+planned 31,000 cells, while sign-off reads it as the planned size.
+
+These parts are not yet measured as the chip will see them:
+
+- The static IR drop at the chip's feed points. Run g01 fed the grid over all
+  its TopMetal1 straps and read 0.04%. An estimate on the placed design of
+  run p02, with these feed points and the default switching activity, read
+  0.46% on VDD and 1.18% on VSS.
+- The clock insertion delay check reads the flow's nominal wires at every
+  corner.
+- The timing models are checked for their pins and the order of their
+  corners, but no check compares them with flat timing of the layout.
+- The views are of the base revision. The ECO revision gets its own views
+  once its database is signed off.
