@@ -30,7 +30,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(1); echo "settings $(2)"; } > $@.new && 
 	check-floorplan check-floorplan-bad check-clock-latency check-clock-latency-bad check-tm2 check-tm2-bad \
 	signoff signoff-quick signoff-record pictures ci print-tools clean FORCE
 
-all: gds check-floorplan check-clock-latency check-tm2 pictures
+all: gds handoff check-floorplan check-clock-latency check-tm2 check-handoff pictures
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
@@ -226,7 +226,7 @@ check-tm2-bad: $(BUILD)/final/$(DESIGN).gds
 # Sign-off of the final layout and the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
 # The gate-level simulations run on the final netlist.
-OWN_CHECKS := check-floorplan check-clock-latency check-tm2 scan-shift four-state
+OWN_CHECKS := check-floorplan check-clock-latency check-tm2 check-handoff scan-shift four-state
 
 signoff: gds
 	failed=""; \
