@@ -208,22 +208,22 @@ before its own clock edge. The budgets assume an sg13g2_buf_4 driving every
 input and 20 fF on every output. The ECO revision has wider budgets for the
 error ingress and the estimate egress, also given there.
 
-Not yet signed off
-------------------
+Sign-off status
+---------------
 
-The block is not signed off yet. The last whole sign-off run (run g01) passed
-every check of the layout, timing and the decks, and failed on coverage, on
-mutants, on the declaration of hresetn and on its missing record, which later
-commits address. The block needs one more whole run that passes. ``signoff/pending`` lists one
-open item, the locked cell limit: it is described as a ceiling of twice the
-planned 31,000 cells, while sign-off reads it as the planned size.
+The base revision is signed off. ``make signoff`` on a clean checkout gave
+SIGNOFF PASS on every check of the sign-off command, and the project's own
+checks passed (run g02). ``signoff/pending`` lists one item of the project's
+own, the locked cell limit: it is described as a ceiling of twice the planned
+31,000 cells, while sign-off reads it as the planned size.
 
 These parts are not yet measured as the chip will see them:
 
-- The static IR drop at the chip's feed points. Run g01 fed the grid over all
-  its TopMetal1 straps and read 0.04%. An estimate on the placed design of
-  run p02, with these feed points and the default switching activity, read
-  0.46% on VDD and 1.18% on VSS.
+- The static IR drop is read with the chip's feed points modelled as a VDD
+  and VSS pair of TopMetal2 straps every 151.2 um. Run g02 read 0.044% at the
+  workload's activity. An estimate on the placed design of run p02, with the
+  same feed points and the default switching activity at the slow corner,
+  read 0.46% on VDD and 1.18% on VSS. Your own straps decide the real figure.
 - The clock insertion delay check reads the flow's nominal wires at every
   corner.
 - The timing models are checked for their pins and the order of their
