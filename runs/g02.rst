@@ -61,6 +61,22 @@ Coverage, lines and branches        100%, 100%
 Mutants caught                      28 of 30, 19 of 20 in control
 ==================================  ==============
 
+The worst paths, from the sign-off command's reports::
+
+    setup, func, slow    +1.072  u_bank5.read_data[50] -> scan_out[2] (output port, 4.167 ns budget)
+    setup, func, slow    +1.111  u_normalizer.recip_pair[4] -> u_normalizer.product_low[0][23]
+    setup, func, slow    +1.215  u_regs.g_line[10].seed[8] -> scan_out[4] (output port)
+    hold, func, fast     +0.048  ahb_addr[8] (input port) -> u_ahb.bridge_address[6]
+    hold, func, fast     +0.053  ahb_wdata[0] (input port) -> u_ahb.bridge_wdata[0]
+    hold, func, fast     +0.057  err_data[31] (input port) -> u_ingress.beat_data[31]
+
+The worst internal setup path is the normalizer's partial product, and the
+worst hold paths are port inputs whose minimum delay is zero. The static drop
+was 0.044% on VDD (0.532 mV, at a clk_core buffer at (2055.1, 729.0) um) and
+0.039% on VSS (0.467 mV). Global routing had no gcell over capacity (the
+tightest at 97%), detailed routing ended with no violation, and antenna repair
+left no violation.
+
 Not checked by this run: the hand-off views, which ``make check-handoff``
 reads back since commit 49dddd3, and the ECO revision, which is not built
 yet. The three surviving mutants are listed in the README with the reason
