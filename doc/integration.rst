@@ -75,7 +75,7 @@ err_ready       2.595     1.656     1.110
 ahb_readyout    1.616     1.043     0.714
 ==============  ========  ========  ========
 
-These figures come from the layout of commit c7cfdf9. The check fails if a
+These figures come from the layout of commit 36543cf. The check fails if a
 pin is missing or if any of these figures does not fall from slow to typical
 to fast, which is what a model written with several corners loaded would
 show.

@@ -517,7 +517,7 @@ and the power grid are derived in :doc:`floorplan`.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 43fd052, after the first routed layout (run g01)
+The RTL was frozen at commit 48e8148, after the first routed layout (run g01)
 met timing with over 1 ns of setup slack and the testbench reached every line
 and branch. From then on an RTL change needs a reason from a report, a review
 or a failing test, and its run record names it.

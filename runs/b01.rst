@@ -15,7 +15,7 @@ come straight from flip-flops, as the interface asks, and only the ports
 whose nets repair had buffered for slew or hold passed. A first fix that
 buffered the outputs alone left 106 inputs that meet a gate directly, such as
 ahb_sel and ahb_size, so the clock stage now buffers every input and output
-ahead of the tree (commit aeefebc). Clock inputs and constant outputs get
+ahead of the tree (commit 4084028). Clock inputs and constant outputs get
 none. Hold repair
 may later turn an input buffer into a delay cell, which still counts as a
 buffer.

@@ -1,7 +1,7 @@
 g01: first routed layout and its sign-off
 =========================================
 
-Run g01 is the first build from synthesis to GDS, at commit aeefebc with
+Run g01 is the first build from synthesis to GDS, at commit 4084028 with
 LANES = 2 and the RTL of the working tree. ``make gds`` takes about 50 s on
 4 threads, and ``make signoff`` then ran the whole sign-off and the project's
 own checks on it in about 31 minutes.

@@ -1,7 +1,7 @@
 g02: sign-off from a clean checkout
 ===================================
 
-Run g02 is ``make signoff`` on a fresh clone of commit 8d3ab77, the commit
+Run g02 is ``make signoff`` on a fresh clone of commit 67659ae, the commit
 that declares the RTL freeze, with an empty build folder. It rebuilt every
 stage from synthesis to the merged GDS, ran the whole sign-off command and
 then the project's own checks. The layout is the same as in run g01, because
@@ -78,6 +78,6 @@ tightest at 97%), detailed routing ended with no violation, and antenna repair
 left no violation.
 
 Not checked by this run: the hand-off views, which ``make check-handoff``
-reads back since commit 49dddd3, and the ECO revision, which is not built
+reads back since commit e8a78e9, and the ECO revision, which is not built
 yet. The three surviving mutants are listed in the README with the reason
 that no test reaches them.

@@ -7,5 +7,5 @@ v01,2026-12-25,3efad12,place,-0.841,,-0.671,about 6.5% of die over 100% (tightes
 p02,2026-12-25,05a7279,place,0.354,0.00,-0.703,1428 tracks on 897 edges (0.3% of die over 100%),,475041,54.85
 t01,2026-12-25,97b8948,clock,,,,,,,
 b01,2026-12-25,97b8948,final,0.841,0.00,0.030,46 tracks on 46 edges (0.0% of die over 100%),0,,
-g01,2026-12-25,aeefebc,signoff,1.072,0.00,0.048,8 tracks on 8 edges (0.0% of die over 100%),0,523474,56.43
-g02,2026-12-25,8d3ab77,signoff,1.072,0.00,0.048,0 (tightest 97%),0,523474,55.01
+g01,2026-12-25,4084028,signoff,1.072,0.00,0.048,8 tracks on 8 edges (0.0% of die over 100%),0,523474,56.43
+g02,2026-12-25,67659ae,signoff,1.072,0.00,0.048,0 (tightest 97%),0,523474,55.01

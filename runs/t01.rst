@@ -28,7 +28,7 @@ their subtrees across it.
 
 The clock stage now drops the regions before it builds the tree. Every cell
 is placed by then, and the later steps only legalize, so the units stay where
-global placement put them. Commit aeefebc has the change.
+global placement put them. Commit 4084028 has the change.
 
 ==============================  ==============  ==============
 Figure (slow corner, tree       t01, regions    Without the
