@@ -499,8 +499,9 @@ The plan estimated about 22,700 cells at LANES = 2, clock tree, hold cells and
 port buffers included. The first synthesis of the full RTL (run s01) counted
 21,084 cells at LANES = 2 and 19,435 at LANES = 1, 4,496 and 4,472 of them
 flip-flops. LANES = 2 comes nearer the requirements' 31,000 cells and is the
-value the block is built with. The first routed layout (run g01) holds 28,287
-placed cells, since the clock tree, the port buffers and about 980 hold
+value the block is built with. The frozen RTL synthesizes to 21,202 cells,
+4,577 of them flip-flops, and its routed layout (runs g01 and g02) holds
+28,287 placed cells, since the clock tree, the port buffers and about 980 hold
 buffers come on top. The design is not padded to reach 31,000 cells.
 
 The locked limits set cells = 62,000 and describe it as a ceiling of twice the
