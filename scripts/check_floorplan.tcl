@@ -182,6 +182,46 @@ if {[info exists sram_box(0)] && [info exists sram_box(2)]} {
       "pairs 0 and 2 above pairs 1 and 3"
 }
 
+# Check that every SRAM is legal: fixed, on the grid, inside the core and clear of the others
+set core [$block getCoreArea]
+set grid [expr {[$block getDbUnitsPerMicron] / 200}]
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set status [$inst getPlacementStatus]
+  if {$status ni {FIRM LOCKED COVER}} {
+    lappend illegal "[$inst getName] is $status"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend illegal "[$inst getName] off the grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "[$inst getName] outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+verdict [expr {[llength $illegal] == 0}] sram_legal [expr {[llength $illegal] ? [lindex $illegal 0] : "[llength $macros] SRAMs fixed, on the grid, inside the core, apart"}]
+
+# Check that every supply pin is on its supply net
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {[llength $unconnected] == 0}] supply_pins [expr {[llength $unconnected] ? "[llength $unconnected] supply pins off their net, such as [lindex $unconnected 0]" : "every supply pin on VDD or VSS"}]
+
 # Check the halos around every SRAM
 set intruders 0
 foreach inst [$block getInsts] {

@@ -60,4 +60,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Push the upper SRAM of pair 3 into the one below it
+set mover [lindex [find_insts u_bank6/u_sram/u_macro] 0]
+set below [[lindex [find_insts u_bank7/u_sram/u_macro] 0] getBBox]
+$mover setPlacementStatus PLACED
+$mover setLocation [[$mover getBBox] xMin] [expr {[$below yMax] - 10 * $dbu}]
+$mover setPlacementStatus FIRM
+puts "break: [$mover getName] pushed into the SRAM below it"
+
+# Take one cell off the ground net
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    set ground [$inst findITerm VSS]
+    if {$ground ne "NULL"} {
+      $ground disconnect
+      puts "break: [$inst getName]/VSS taken off VSS"
+      break
+    }
+  }
+}
+
 write_def $::env(BAD_DEF)
