@@ -2,7 +2,9 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # a ceiling: twice the planned 31,000 standard cells
+cells = 62000                      # size check setting: twice the estimate of 31,000 standard cells,
+                                   # since synthesis settings alone move the count by half; the check
+                                   # allows 1.5 times it
 
 [limits]
 ir_drop_pct = 3                    # static drop on each rail
@@ -88,3 +90,9 @@ load_ff = 20
 figure = "beat_lane_cycles"
 value = "bench_beat_cycles * bench_lanes"
 max = 32
+
+# outline at the 54% starting utilization of the frozen netlist (die 2,491.20 x 1,251.18 um)
+[[goal]]
+figure = "die_area_um2"
+min = 3050000
+max = 3180000
