@@ -26,7 +26,7 @@ export PDK_ROOT FLOW_HOME
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo "settings $(2)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 
-.PHONY: all synth floorplan place clock global-route route eco final gds timing congestion equiv-synth equiv-place \
+.PHONY: all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place \
 	check-floorplan check-floorplan-bad check-clock-latency check-clock-latency-bad check-tm2 check-tm2-bad \
 	signoff signoff-quick signoff-record pictures ci print-tools clean FORCE
 
@@ -95,21 +95,21 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/$(DESIGN).odb
 
 # Repair of what misses on the extracted wires
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	@$(call stamp,$< $(SDC_FUNC) $(LAYOUT_FLOW) flow/eco.tcl tools/tools.mk,THREADS=$(THREADS))
+$(BUILD)/route_repair/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	@$(call stamp,$< $(SDC_FUNC) $(LAYOUT_FLOW) flow/route_repair.tcl tools/tools.mk,THREADS=$(THREADS))
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+$(BUILD)/route_repair/$(DESIGN).odb: $(BUILD)/route_repair/inputs.sha
 	STAGE_OUT=$(@D) ROUTED_DB=$(BUILD)/route/$(DESIGN).odb SDC_FUNC="$(SDC_FUNC)" \
-	    $(call pnr_run,$(@D),eco,flow/eco.tcl)
+	    $(call pnr_run,$(@D),route_repair,flow/route_repair.tcl)
 
-eco: $(BUILD)/eco/$(DESIGN).odb
+route-repair: $(BUILD)/route_repair/$(DESIGN).odb
 
 # Fillers, final database, DEF, netlist and parasitics
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/route_repair/$(DESIGN).odb FORCE
 	@$(call stamp,$< $(LAYOUT_FLOW) flow/finish.tcl tools/tools.mk,THREADS=$(THREADS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
-	STAGE_OUT=$(@D) ROUTED_DB=$(BUILD)/eco/$(DESIGN).odb \
+	STAGE_OUT=$(@D) ROUTED_DB=$(BUILD)/route_repair/$(DESIGN).odb \
 	    $(call pnr_run,$(@D),finish,flow/finish.tcl)
 
 final: $(BUILD)/final/$(DESIGN).odb

@@ -1,4 +1,4 @@
-# Timing repair of the routed vce
+# Timing repair of the routed vce on extracted wires
 
 source flow/setup.tcl
 set stage_out $::env(STAGE_OUT)
@@ -21,9 +21,9 @@ report_corner_slack routed
 # passed on as the router wrote it, and a repaired one is written before it is extracted.
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns on extracted wires" $setup_slack $hold_slack]
+puts [format "route_repair: worst setup slack %.3f ns, worst hold slack %.3f ns on extracted wires" $setup_slack $hold_slack]
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
-  puts "eco: nothing to repair"
+  puts "route_repair: nothing to repair"
   foreach extension {odb def} {
     set copy $stage_out/$design.$extension
     file copy -force [file rootname $::env(ROUTED_DB)].$extension $copy
@@ -38,7 +38,7 @@ repair_timing -hold -hold_margin 0.0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $stage_out/eco_drc.rpt \
+detailed_route -output_drc $stage_out/repair_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] \
     -verbose 1
@@ -51,4 +51,4 @@ write_def $stage_out/$design.def
 extract_parasitics -ext_model_file $rc_rules
 write_spef $stage_out/routed.spef
 read_spef $stage_out/routed.spef
-report_corner_slack eco
+report_corner_slack route_repair
