@@ -139,7 +139,7 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .spef) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
-FINAL_VIEWS := FINAL_DB=$(BUILD)/final/$(DESIGN).odb FINAL_SPEF=$(BUILD)/final/$(DESIGN).spef
+FINAL_VIEWS := FINAL_DB=$(BUILD)/final/$(DESIGN).odb FINAL_SPEF=$(BUILD)/final/$(DESIGN)_typical.spef
 
 .PHONY: handoff check-handoff check-handoff-bad
 
@@ -151,7 +151,7 @@ $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 
 $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/$(DESIGN).%: $(BUILD)/final/$(DESIGN).odb
 	mkdir -p $(@D)
-	cp $(BUILD)/final/$(DESIGN).$* $@
+	cp $(BUILD)/final/$(DESIGN)$(if $(filter spef,$*),_typical).$* $@
 
 $(HANDOFF)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).odb flow/handoff_abstract.tcl $(FLOW)
 	mkdir -p $(HANDOFF_WORK)
@@ -205,7 +205,7 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 # Clock insertion delay at each corner of the final layout
 check-clock-latency: $(BUILD)/final/$(DESIGN).odb
 	for corner in slow typical fast; do \
-	    LATENCY_CORNER=$$corner LATENCY_DEF=$(BUILD)/final/$(DESIGN).def LATENCY_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	    LATENCY_CORNER=$$corner LATENCY_DEF=$(BUILD)/final/$(DESIGN).def LATENCY_SPEF=$(BUILD)/final/$(DESIGN)_$$corner.spef \
 	        LATENCY_SDC="$(SDC_FUNC)" openroad -exit -no_splash -no_init scripts/clock_latency.tcl \
 	        > $(BUILD)/final/clock_latency_$$corner.log 2>&1; \
 	    status=$$?; grep '^clock_latency:' $(BUILD)/final/clock_latency_$$corner.log; \
@@ -213,7 +213,7 @@ check-clock-latency: $(BUILD)/final/$(DESIGN).odb
 	done
 
 check-clock-latency-bad: $(BUILD)/final/$(DESIGN).odb
-	@tests/cases/clock_latency_bad/run.sh $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).spef \
+	@tests/cases/clock_latency_bad/run.sh $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN)_slow.spef \
 	    "$(SDC_FUNC)" $(BUILD)/clock_latency_bad
 
 # TopMetal2 spacing of the GDS

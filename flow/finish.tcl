@@ -19,5 +19,4 @@ write_verilog -remove_cells $fill_cells $stage_out/$design.v
 
 # Extract the wires for the hand-off and the project's own timing checks
 # The database and DEF are written first, since extraction drops the router's patches.
-extract_parasitics -ext_model_file $rc_rules
-write_spef $stage_out/$design.spef
+write_corner_spefs $stage_out/$design

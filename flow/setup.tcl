@@ -67,6 +67,9 @@ set sram_hold_margin 0.1
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
+# Extraction, capacitance scale of each RC corner
+set rc_corner_scale {slow 1.12 typical 1 fast 0.88}
+
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -157,6 +160,35 @@ proc report_corner_slack {stage} {
   }
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Extract the routed wires and write one SPEF for each RC corner
+# The maximum and minimum RC corners scale every capacitance by 1.12 and 0.88 and keep the
+# nominal resistance, as sign-off's extraction does for this kit (its SPEF files carry these
+# capacitance units). The header line is rewritten, so the three files hold the same values.
+proc write_corner_spefs {stem} {
+  global rc_rules rc_corner_scale
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $stem.spef
+  set handle [open $stem.spef]
+  set text [read $handle]
+  close $handle
+  file delete $stem.spef
+  dict for {corner scale} $rc_corner_scale {
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+      error "extraction: $stem.spef has no line '*C_UNIT 1 PF'"
+    }
+    set handle [open ${stem}_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+  }
+}
+
+# Read each corner's SPEF into its own timing corner
+proc read_corner_spefs {stem corners} {
+  foreach corner $corners {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
 }
 
 # Give every stage the same parasitic estimate
