@@ -130,51 +130,10 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/merge_gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-# Hand-off views for chip integration, from the final database
-# Each timing model is written in a session of its own, with only its corner loaded.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .spef) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
-FINAL_VIEWS := FINAL_DB=$(BUILD)/final/$(DESIGN).odb FINAL_SPEF=$(BUILD)/final/$(DESIGN)_typical.spef
-
-.PHONY: handoff check-handoff check-handoff-bad
-
-handoff: $(HANDOFF_VIEWS)
-
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/$(DESIGN).%: $(BUILD)/final/$(DESIGN).odb
-	mkdir -p $(@D)
-	cp $(BUILD)/final/$(DESIGN)$(if $(filter spef,$*),_typical).$* $@
-
-$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).odb flow/handoff_abstract.tcl $(FLOW)
-	mkdir -p $(HANDOFF_WORK)
-	$(FINAL_VIEWS) HANDOFF_LEF=$@ $(call pnr_run,$(HANDOFF_WORK),abstract,flow/handoff_abstract.tcl)
-
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/handoff_model.tcl $(FLOW) $(SDC_FUNC)
-	mkdir -p $(HANDOFF_WORK)
-	$(FINAL_VIEWS) HANDOFF_CORNER=$* HANDOFF_LIB=$@ HANDOFF_WORK=$(HANDOFF_WORK) SDC_FUNC="$(SDC_FUNC)" \
-	    $(call pnr_run,$(HANDOFF_WORK),model_$*,flow/handoff_model.tcl)
-
-$(HANDOFF)/$(DESIGN)_func.sdc: SDC_FILES = $(SDC_FUNC)
-$(HANDOFF)/$(DESIGN)_shift.sdc: SDC_FILES = $(SDC_SHIFT)
-$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final/$(DESIGN).odb flow/handoff_constraints.tcl $(FLOW) $(SDC_FUNC) $(SDC_SHIFT)
-	mkdir -p $(HANDOFF_WORK)
-	$(FINAL_VIEWS) HANDOFF_SDC=$@ SDC_FILES="$(SDC_FILES)" \
-	    $(call pnr_run,$(HANDOFF_WORK),constraints_$*,flow/handoff_constraints.tcl)
-
-# Read the views back as the chip will read them
-check-handoff: $(HANDOFF_VIEWS)
-	scripts/check_handoff.sh $(HANDOFF) $(HANDOFF_WORK)/check
-
-check-handoff-bad: $(HANDOFF_VIEWS)
-	@tests/cases/check_handoff_bad/run.sh $(HANDOFF) $(BUILD)/check_handoff_bad
+# Hand-off views, own checks and the ECO revision
+include flow/handoff.mk
+include flow/checks.mk
+include flow/eco.mk
 
 # Timing of the placed design in both modes, and its global routing
 timing: $(BUILD)/place/$(DESIGN).odb
@@ -194,34 +153,6 @@ equiv-synth: $(BUILD)/synth/$(DESIGN).v
 equiv-place: $(BUILD)/place/$(DESIGN).odb
 	LANES=$(LANES) RTL_FILES="$(RTL)" $(EQUIV_SCRIPT) --netlist $(BUILD)/place/$(DESIGN).v \
 	    --stages $(BUILD)/synth/stages --out $(BUILD)/equiv/place --scan
-
-# Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	CHECK_DEF=$(BUILD)/place/$(DESIGN).def openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
-
-check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
-	@tests/cases/check_floorplan_bad/run.sh $(BUILD)/place/$(DESIGN).def $(BUILD)/check_bad
-
-# Clock insertion delay at each corner of the final layout
-check-clock-latency: $(BUILD)/final/$(DESIGN).odb
-	for corner in slow typical fast; do \
-	    LATENCY_CORNER=$$corner LATENCY_DEF=$(BUILD)/final/$(DESIGN).def LATENCY_SPEF=$(BUILD)/final/$(DESIGN)_$$corner.spef \
-	        LATENCY_SDC="$(SDC_FUNC)" openroad -exit -no_splash -no_init scripts/clock_latency.tcl \
-	        > $(BUILD)/final/clock_latency_$$corner.log 2>&1; \
-	    status=$$?; grep '^clock_latency:' $(BUILD)/final/clock_latency_$$corner.log; \
-	    [ $$status -eq 0 ] || exit 1; \
-	done
-
-check-clock-latency-bad: $(BUILD)/final/$(DESIGN).odb
-	@tests/cases/clock_latency_bad/run.sh $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN)_slow.spef \
-	    "$(SDC_FUNC)" $(BUILD)/clock_latency_bad
-
-# TopMetal2 spacing of the GDS
-check-tm2: $(BUILD)/final/$(DESIGN).gds
-	$(PYTHON) scripts/check_tm2.py $<
-
-check-tm2-bad: $(BUILD)/final/$(DESIGN).gds
-	@tests/cases/check_tm2_bad/run.sh $< $(BUILD)/check_tm2_bad
 
 # Sign-off of the final layout and the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
