@@ -1,10 +1,14 @@
 include = ["signoff/vce.limits.toml", "signoff/vce.common.toml"]
 design = "design.json"
 
+# Build folder, which a trial layout may replace (-D build=...)
+[vars]
+build = "build/vce"
+
 [files]
-synth = "build/vce/synth/vce.v"
-def = "build/vce/final/vce.def"
-gds = "build/vce/final/vce.gds"
+synth = "$build/synth/vce.v"
+def = "$build/final/vce.def"
+gds = "$build/final/vce.gds"
 
 # Modes
 [[mode]]
