@@ -1,6 +1,6 @@
 # Clock insertion delay check of vce
 
-source flow/config.tcl
+source flow/setup.tcl
 set corner $::env(LATENCY_CORNER)
 set limit 2.7
 if {[info exists ::env(CLOCK_LATENCY_LIMIT)]} {
@@ -20,6 +20,28 @@ proc verdict {ok item detail} {
   }
 }
 
+# Check that the SPEF carries the RC corner that sign-off times at this corner
+# The corner SPEFs differ only in their capacitance unit, so the header tells which one was given.
+set spef $::env(LATENCY_SPEF)
+set rc_name [dict get {slow "max RC" typical "nominal RC" fast "min RC"} $corner]
+set scale [dict get $rc_corner_scale $corner]
+set units {}
+if {[file readable $spef]} {
+  set handle [open $spef]
+  for {set line 0} {$line < 50 && [gets $handle text] >= 0} {incr line} {
+    if {[regexp {^\*([CR])_UNIT\s+(\S+)\s+(\S+)} $text -> quantity value unit]} {
+      dict set units $quantity [list $value $unit]
+    }
+  }
+  close $handle
+}
+set rc_ok [expr {[dict exists $units C] && [dict exists $units R] && [lindex [dict get $units C] 1] eq "PF" &&
+    [string is double [lindex [dict get $units C] 0]] && abs([lindex [dict get $units C] 0] - $scale) < 1e-6 &&
+    [dict get $units R] eq {1 OHM}}]
+puts "clock_latency: $corner corner, $rc_name, reads $spef"
+set found [lmap quantity {C R} {expr {[dict exists $units $quantity] ? "*${quantity}_UNIT [dict get $units $quantity]" : "no *${quantity}_UNIT"}}]
+verdict $rc_ok "$corner parasitics" "[join $found { and }], $rc_name needs *C_UNIT $scale PF and *R_UNIT 1 OHM"
+
 # Read the layout at one corner with its extracted wires
 read_lef $tech_lef
 read_lef $cell_lef
@@ -28,12 +50,21 @@ foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
 read_def $::env(LATENCY_DEF)
-read_spef $::env(LATENCY_SPEF)
+read_spef $spef
 set ::clock_tree_built 1
 foreach file $::env(LATENCY_SDC) {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
+
+# Check that the SPEF annotates every driven net
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+set whole [regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+set partial [regexp {Found (\d+) partially unannotated drivers} $annotation -> partly]
+verdict [expr {$whole && $partial && $unannotated == 0 && $partly == 0}] "$corner annotation" \
+    [expr {$whole && $partial ? "$unannotated drivers without parasitics, $partly partly without" : "no annotation report"}]
 
 # Measure the late arrival of the rising edge at every register and SRAM clock pin
 # The arrival includes the constraints' late derate, so it is the insertion delay as the
