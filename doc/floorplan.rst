@@ -356,18 +356,37 @@ judged by its driver's arrival plus 0.15 ns for the new buffer and 0.4 ps for
 every micron of wire, against the mean arrival at the bank's flops less
 0.5 ns.
 
-``make check-clock-latency`` measures the trees on the final layout with its
-extracted wires and the constraints' late derate:
+``make check-clock-latency`` measures the trees on the final layout with the
+constraints' late derate. Each corner reads the SPEF of the RC corner that
+sign-off times it with, and the check prints the file and RC corner that it
+reads:
+
+=========  ==========  ====================
+Corner     RC corner   SPEF
+=========  ==========  ====================
+slow       maximum     ``vce_slow.spef``
+typical    nominal     ``vce_typical.spef``
+fast       minimum     ``vce_fast.spef``
+=========  ==========  ====================
+
+The three files hold one extraction and differ only in their capacitance
+unit (1.12, 1 and 0.88 pF), so the check fails a corner whose SPEF carries
+another unit, as it would if the nominal file were given at every corner. It
+also fails if any driven net has no parasitics.
 
 =========  ============  ============  ============  ============
 Corner     clk_core      clk_core      SRAM lead     hclk
            insertion     flop skew     over its      insertion
            (ns)          (ns)          bank (ns)     (ns)
 =========  ============  ============  ============  ============
-slow       0.960-1.653   0.141         0.556-0.643   0.927-1.005
+slow       1.002-1.713   0.143         0.569-0.654   0.953-1.033
 typical    0.622-1.091   0.105         0.357-0.412   0.610-0.660
-fast       0.427-0.770   0.093         0.238-0.277   0.434-0.464
+fast       0.408-0.737   0.089         0.234-0.273   0.420-0.451
 =========  ============  ============  ============  ============
+
+These figures come from the check at commit b3e53f5 on the layout of run g02,
+rebuilt with one SPEF for each RC corner. The typical row is that of run g02,
+which read the nominal wires at every corner and gave 1.653 ns at slow.
 
 The lower end of the clk_core insertion delay is at the SRAM clock pins. The
 specification's limit is 2.7 ns at every corner, so the tree keeps 1.0 ns in

@@ -145,8 +145,9 @@ rates, with both clocks running. The specification (Resets) gives the reason
 and what each reset does alone.
 
 Both clocks enter on the west edge and are driven in the budgets by an
-sg13g2_buf_4. The block's insertion delay from the clock pin is measured
-under Clock trees in :doc:`floorplan`.
+sg13g2_buf_4. The block's insertion delay from the clock pin is measured at
+each corner with that corner's RC (maximum at slow, nominal at typical,
+minimum at fast) under Clock trees in :doc:`floorplan`.
 
 Pilot scrambler
 ---------------
@@ -224,8 +225,6 @@ These parts are not yet measured as the chip will see them:
   workload's activity. An estimate on the placed design of run p02, with the
   same feed points and the default switching activity at the slow corner,
   read 0.46% on VDD and 1.18% on VSS. Your own straps decide the real figure.
-- The clock insertion delay check reads the flow's nominal wires at every
-  corner.
 - The timing models are checked for their pins and the order of their
   corners, but no check compares them with flat timing of the layout.
 - The views are of the base revision. The ECO revision gets its own views
