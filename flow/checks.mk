@@ -1,8 +1,10 @@
 # Own checks of the final layout
 
-# Logs of the clock insertion check, one folder for each layout checked
+# Logs of the clock insertion and ECO checks, one folder for each layout checked
 CHECK_OUT ?= build/eco_checks
 check_logs = $(CHECK_OUT)/$(notdir $(abspath $(1)))
+
+.PHONY: check-eco-pins check-eco-pins-bad eco-standin
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
@@ -38,3 +40,29 @@ check-tm2: $(BUILD)/final/$(DESIGN).gds
 
 check-tm2-bad: $(BUILD)/final/$(DESIGN).gds
 	@tests/cases/check_tm2_bad/run.sh $< $(BUILD)/check_tm2_bad
+
+# ECO layout against the base: pins
+# The ECO's DEF is no prerequisite, since flow/eco.mk, which names its folder, is read after this
+# file. A missing layout fails the check.
+eco_check = mkdir -p $(call check_logs,$(ECO_BUILD)) && \
+	ECO_BASE_DEF=$(BUILD)/final/$(DESIGN).def ECO_DEF=$(ECO_FINAL)/$(DESIGN).def \
+	    openroad -exit -no_splash -no_init scripts/check_eco_$(1).tcl 2>&1 \
+	    | tee $(call check_logs,$(ECO_BUILD))/$(1).log | grep '^check_eco_$(1):'
+
+check-eco-pins: $(BUILD)/final/$(DESIGN).odb
+	@$(call eco_check,pins)
+
+# Bad inputs of the ECO checks, planted in a stand-in made from the base
+check-eco-pins-bad: $(BUILD)/final/$(DESIGN).odb
+	@tests/cases/eco_pins_bad/run.sh $(BUILD)/final/$(DESIGN).def $(CHECK_OUT)/eco_pins_bad
+
+# Stand-in ECO layout: the base with the estimate bus moved to the east end and nothing else
+# changed. It shares the base's SPEF files. Check it with ECO_BUILD=$(CHECK_OUT)/standin.
+eco-standin: $(BUILD)/final/$(DESIGN).odb
+	mkdir -p $(CHECK_OUT)/standin/final
+	BASE_DEF=$(BUILD)/final/$(DESIGN).def STANDIN_DEF=$(CHECK_OUT)/standin/final/$(DESIGN).def \
+	    openroad -exit -no_splash -no_init tests/cases/eco_pins_bad/move_bus.tcl > $(CHECK_OUT)/standin/move_bus.log 2>&1
+	grep '^move_bus:' $(CHECK_OUT)/standin/move_bus.log
+	for corner in slow typical fast; do \
+	    ln -sf $(abspath $(BUILD)/final/$(DESIGN)_$$corner.spef) $(CHECK_OUT)/standin/final/; \
+	done
