@@ -1,0 +1,39 @@
+#!/bin/bash
+# Port path check of the timing models against the layout
+set -u
+views=$1
+out=$2
+func_sdc=$3
+shift_sdc=$4
+mkdir -p "$out"
+rm -f "$out"/*.tsv
+
+# Run one timing session
+# TIMING_SESSION is the router's command line from make, with $1 to $3 standing for the log
+# folder, the log name and the script.
+session() {
+    eval "$TIMING_SESSION"
+}
+
+# Time the port paths flat and through the model at each corner, in each mode
+failed=0
+for corner in slow typical fast; do
+    for mode in func shift; do
+        sdc=$([ "$mode" = func ] && echo "$func_sdc" || echo "$shift_sdc")
+        for role in layout model; do
+            name=${corner}_${mode}_$role
+            echo "check_port_models: timing the $role at the $corner corner in $mode mode"
+            if ! PORT_VIEWS=$views PORT_CORNER=$corner PORT_ROLE=$role PORT_SDC=$sdc PORT_WORK=$out \
+                PORT_TABLE=$out/$name.tsv session "$out" "$name" scripts/check_port_models.tcl > "$out/$name.out" 2>&1; then
+                echo "check_port_models: FAIL $name: the session stopped, see $out/$name.log"
+                grep -m3 -i 'error' "$out/$name.out"
+                failed=1
+            fi
+            grep '^check_port_models:' "$out/$name.out"
+        done
+    done
+done
+
+# Compare the two at every port
+${PYTHON:-python3} scripts/check_port_models.py "$out" || failed=1
+exit $failed
