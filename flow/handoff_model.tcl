@@ -3,11 +3,11 @@
 source flow/setup.tcl
 set corner $::env(HANDOFF_CORNER)
 
-# Load this corner alone
+# Load this corner alone, with its own parasitics
 # With several corners loaded, every model would get the slow corner's clock-to-output.
 read_corner_views $corner
 read_db $::env(FINAL_DB)
-read_spef $::env(FINAL_SPEF)
+read_spef $::env(MODEL_SPEF)
 
 # Copy the functional constraints without port drivers, derates and uncertainty
 # A driver on the clock port would count into every arc, and the chip applies its own derates
