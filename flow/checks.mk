@@ -4,7 +4,8 @@
 CHECK_OUT ?= build/eco_checks
 check_logs = $(CHECK_OUT)/$(notdir $(abspath $(1)))
 
-.PHONY: check-eco-pins check-eco-freeze check-eco-pins-bad check-eco-freeze-bad eco-standin
+.PHONY: check-eco-pins check-eco-freeze check-eco-count \
+	check-eco-pins-bad check-eco-freeze-bad check-eco-count-bad eco-standin
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
@@ -41,7 +42,7 @@ check-tm2: $(BUILD)/final/$(DESIGN).gds
 check-tm2-bad: $(BUILD)/final/$(DESIGN).gds
 	@tests/cases/check_tm2_bad/run.sh $< $(BUILD)/check_tm2_bad
 
-# ECO layout against the base: pins and frozen cells
+# ECO layout against the base: pins, frozen cells and changed instance count
 # The ECO's DEF is no prerequisite, since flow/eco.mk, which names its folder, is read after this
 # file. A missing layout fails the check.
 eco_check = mkdir -p $(call check_logs,$(ECO_BUILD)) && \
@@ -55,12 +56,18 @@ check-eco-pins: $(BUILD)/final/$(DESIGN).odb
 check-eco-freeze: $(BUILD)/final/$(DESIGN).odb
 	@$(call eco_check,freeze)
 
+check-eco-count: $(BUILD)/final/$(DESIGN).odb
+	@$(call eco_check,count)
+
 # Bad inputs of the ECO checks, planted in the base or in a stand-in made from it
 check-eco-pins-bad: $(BUILD)/final/$(DESIGN).odb
 	@tests/cases/eco_pins_bad/run.sh $(BUILD)/final/$(DESIGN).def $(CHECK_OUT)/eco_pins_bad
 
 check-eco-freeze-bad: $(BUILD)/final/$(DESIGN).odb
 	@tests/cases/eco_freeze_bad/run.sh $(BUILD)/final/$(DESIGN).def $(CHECK_OUT)/eco_freeze_bad
+
+check-eco-count-bad: $(BUILD)/final/$(DESIGN).odb
+	@tests/cases/eco_count_bad/run.sh $(BUILD)/final/$(DESIGN).def $(CHECK_OUT)/eco_count_bad
 
 # Stand-in ECO layout: the base with the estimate bus moved to the east end and nothing else
 # changed. It shares the base's SPEF files. Check it with ECO_BUILD=$(CHECK_OUT)/standin.
