@@ -1,6 +1,6 @@
 # Hand-off abstract and netlist check of vce
 
-source flow/config.tcl
+source flow/setup.tcl
 set views $::env(HANDOFF_DIR)
 set out $::env(CHECK_OUT)
 set failures 0
@@ -140,6 +140,37 @@ foreach {net use} {VDD POWER VSS GROUND} {
   }
   verdict [expr {[$mterm getSigType] eq $use && $layers eq "TopMetal1" && $straps > 0}] "supply $net" \
       "[$mterm getSigType] on [join $layers {, }], $straps straps across the outline"
+}
+
+# Read the parasitics of each RC corner on the netlist
+# Each file must annotate every net, and its wire capacitance must stand to the nominal one as the
+# corner's extraction scale does, so that a file taken from another corner shows.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  lappend port_nets [$bterm getName]
+}
+set wire_sums {}
+foreach corner {slow typical fast} {
+  read_spef $views/${design}_$corner.spef
+  with_output_to_variable annotation {report_parasitic_annotation}
+  set sum 0.0
+  foreach name $port_nets {
+    with_output_to_variable report [list report_net -digits 6 $name]
+    if {![regexp {Wire capacitance:\s+([0-9.]+(?:[eE][-+]?[0-9]+)?)} $report -> wire]} {
+      error "check_handoff: no wire capacitance in the report of net $name"
+    }
+    set sum [expr {$sum + $wire}]
+  }
+  dict set wire_sums $corner $sum
+  set annotated [regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]
+  verdict $annotated "parasitics $corner" \
+      [expr {$annotated ? "${design}_$corner.spef annotates every net" : [string map {\n { }} [string trim $annotation]]}]
+}
+foreach corner {slow fast} {
+  set ratio [expr {[dict get $wire_sums $corner] / [dict get $wire_sums typical]}]
+  set scale [dict get $rc_corner_scale $corner]
+  verdict [expr {abs($ratio - $scale) < 0.005 * $scale}] "parasitics $corner scale" \
+      [format "port nets hold %.4f times the nominal wire capacitance, against %.2f" $ratio $scale]
 }
 
 # Read the constraints of each mode on the netlist

@@ -1,8 +1,8 @@
 # Hand-off timing model check of vce
 
+source flow/config.tcl
 set views $::env(HANDOFF_DIR)
 set out $::env(CHECK_OUT)
-set design vce
 set corners {slow typical fast}
 set failures 0
 
@@ -45,6 +45,29 @@ dict for {base entry} $widths {
 puts $wrapper "  $design u_block ([join [lmap base [dict keys $widths] {string cat .$base ($base)}] {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
+
+# Give the library name and nominal conditions in the head of a Liberty file
+proc library_head {file} {
+  set source [open $file]
+  set head [read $source 8000]
+  close $source
+  set found {}
+  foreach {key pattern} {name {library\s*\(\s*"?(\w+)"?\s*\)} voltage {nom_voltage\s*:\s*([-0-9.]+)} temperature {nom_temperature\s*:\s*([-0-9.]+)}} {
+    dict set found $key [expr {[regexp $pattern $head -> value] ? $value : "none"}]
+  }
+  return $found
+}
+
+# Check that each model is named for its corner and holds the conditions of the kit's cells there
+foreach corner $corners {
+  set model [library_head $views/${design}_$corner.lib]
+  set kit [library_head [lindex [set ${corner}_libs] 0]]
+  set same [expr {[dict get $model voltage] ne "none" && [dict get $model temperature] ne "none"
+      && [dict get $model voltage] == [dict get $kit voltage] && [dict get $model temperature] == [dict get $kit temperature]}]
+  set detail "library [dict get $model name] at [dict get $model voltage] V and [dict get $model temperature] C"
+  append detail ", the kit's cells at [dict get $kit voltage] V and [dict get $kit temperature] C"
+  verdict [expr {$same && [dict get $model name] eq "${design}_$corner"}] "model $corner" $detail
+}
 
 # Read the three models as the corners of one session
 define_corners {*}$corners

@@ -6,12 +6,13 @@ folder=$2
 mkdir -p "$folder"
 failures=0
 
-# Copy the good views into a case folder
+# Copy the good views into a case folder, and link the large ones
 copy_views() {
     local case_dir=$folder/$1
     rm -rf "$case_dir"
     mkdir -p "$case_dir"
     cp "$good"/vce.lef "$good"/vce.v "$good"/vce_*.lib "$good"/vce_*.sdc "$case_dir"
+    ln -s "$(realpath "$good")"/vce.gds "$(realpath "$good")"/vce_*.spef "$case_dir"
     echo "$case_dir"
 }
 
@@ -43,6 +44,30 @@ expect_failure missing_pin 'FAIL pins: .*est_valid has no pin'
 case_dir=$(copy_views slow_as_fast)
 sed 's/library (vce_slow)/library (vce_fast)/' "$good/vce_slow.lib" > "$case_dir/vce_fast.lib"
 expect_failure slow_as_fast 'FAIL clock to est_data\[0\]'
+
+# Hand the slow parasitics over as the fast ones
+case_dir=$(copy_views slow_spef_as_fast)
+ln -sf "$(realpath "$good")/vce_slow.spef" "$case_dir/vce_fast.spef"
+expect_failure slow_spef_as_fast 'FAIL parasitics fast scale'
+
+# Drop the label of est_valid from the GDS
+case_dir=$(copy_views missing_label)
+rm "$case_dir/vce.gds"
+${PYTHON:-python3} - "$good/vce.gds" "$case_dir/vce.gds" <<'PYTHON'
+import sys
+
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.cell("vce")
+for index in layout.layer_indexes():
+    for shape in list(top.shapes(index).each(db.Shapes.STexts)):
+        if shape.text_string == "est_valid":
+            top.shapes(index).erase(shape)
+layout.write(sys.argv[2])
+PYTHON
+expect_failure missing_label 'FAIL gds labels: .*unlabelled est_valid'
 
 # Name a cell that the kit does not have in the netlist
 case_dir=$(copy_views unknown_cell)
