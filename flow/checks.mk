@@ -4,8 +4,8 @@
 CHECK_OUT ?= build/eco_checks
 check_logs = $(CHECK_OUT)/$(notdir $(abspath $(1)))
 
-.PHONY: check-eco-pins check-eco-freeze check-eco-count \
-	check-eco-pins-bad check-eco-freeze-bad check-eco-count-bad eco-standin
+.PHONY: check-eco-pins check-eco-freeze check-eco-count check-eco-clock-latency \
+	check-eco-pins-bad check-eco-freeze-bad check-eco-count-bad check-eco-clock-latency-bad eco-standin
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
@@ -59,7 +59,10 @@ check-eco-freeze: $(BUILD)/final/$(DESIGN).odb
 check-eco-count: $(BUILD)/final/$(DESIGN).odb
 	@$(call eco_check,count)
 
-# Bad inputs of the ECO checks, planted in the base or in a stand-in made from it
+check-eco-clock-latency:
+	@$(call clock_latency,$(ECO_FINAL),$(SDC_ECO_FUNC),$(call check_logs,$(ECO_BUILD)))
+
+# Bad inputs of the ECO checks, planted in the base, in a stand-in made from it or in the ECO
 check-eco-pins-bad: $(BUILD)/final/$(DESIGN).odb
 	@tests/cases/eco_pins_bad/run.sh $(BUILD)/final/$(DESIGN).def $(CHECK_OUT)/eco_pins_bad
 
@@ -68,6 +71,10 @@ check-eco-freeze-bad: $(BUILD)/final/$(DESIGN).odb
 
 check-eco-count-bad: $(BUILD)/final/$(DESIGN).odb
 	@tests/cases/eco_count_bad/run.sh $(BUILD)/final/$(DESIGN).def $(CHECK_OUT)/eco_count_bad
+
+check-eco-clock-latency-bad:
+	@tests/cases/clock_latency_bad/run.sh $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN) \
+	    "$(SDC_ECO_FUNC)" $(CHECK_OUT)/eco_clock_latency_bad
 
 # Stand-in ECO layout: the base with the estimate bus moved to the east end and nothing else
 # changed. It shares the base's SPEF files. Check it with ECO_BUILD=$(CHECK_OUT)/standin.
