@@ -158,9 +158,9 @@ Estimate egress      flow/neighbors/         0 to 65    806.64 to 993.84
 Error ingress        flow/neighbors/         74 to 218  1,019.76 to
                      error_collector.txt                1,434.48
 AHB-Lite             flow/neighbors/         227 to     1,460.40 to
-                     fabric.txt              321        1,730.16
-Free                                         322 to     east of 1,733.04
-                                             581
+                     fabric.txt              321        1,731.12
+Free                                         322 to     1,734.00 to
+                                             581        2,479.92
 ===================  ======================  =========  ================
 
 That leaves 260 free slots at the east end, against the 70 that the estimate
