@@ -239,10 +239,10 @@ straps as a VDD and VSS pair every 151.2 um (two TopMetal1 pitches). The feed
 points are then on every TopMetal1 strap of the net, at y = 37.8 + k x 151.2 um
 for VDD and y = 113.4 + k x 151.2 um for VSS, from the die's south edge.
 
-An estimate on the placed design of run p02, at the slow corner with the
-default switching activity (52.8 mW), gave a worst static drop of 0.46% on
-VDD and 1.18% on VSS with these feed points, against the limit of 3%. The
-sign-off figure comes from the workload's activity at the typical corner.
+Sign-off reads the static drop on the routed layout at the workload's
+activity, with these feed points. Run g02 gave 0.044% on VDD and 0.039% on VSS
+at 70.2 mW, against the limit of 3%. No estimate before routing is quoted,
+since none was made from a committed script.
 
 Scan
 ----
