@@ -145,6 +145,12 @@ timing: $(BUILD)/place/$(DESIGN).odb
 congestion: $(BUILD)/place/$(DESIGN).odb
 	STAGE_DB=$< SDC_FILES="$(SDC_FUNC)" $(call pnr_run,$(BUILD)/place,congestion,flow/congestion.tcl)
 
+added-cells: $(BUILD)/final/$(DESIGN).odb
+	$(PYTHON) scripts/count_added_cells.py --def $(BUILD)/final/$(DESIGN).def --netlist $(BUILD)/synth/$(DESIGN).v \
+	    --placed-def $(BUILD)/place/$(DESIGN).def \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
+	    | tee $(BUILD)/final/added_cells.txt
+
 # Equivalence of the synthesized and the placed netlist with the RTL
 equiv-synth: $(BUILD)/synth/$(DESIGN).v
 	LANES=$(LANES) RTL_FILES="$(RTL)" $(EQUIV_SCRIPT) --netlist $< --stages $(BUILD)/synth/stages \
