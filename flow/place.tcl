@@ -17,7 +17,20 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 stitch_scan_chains
 
 # Place again with the chains, timing-driven
-global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -incremental
+# The placer's own repairs are kept out of the netlist, because they left thousands of rebuffer
+# cells on the tie and reset nets and strung scan_en into chains, which the repairs below do
+# with fewer cells. scan_en stays dont_touch until its own tree is built.
+set_dont_touch [get_nets scan_en]
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -incremental \
+    -keep_resize_below_overflow 0
+
+# Build the scan_en tree on the final places
+build_scan_enable_tree
+global_connect
+adopt_loose_cells
+detailed_placement
+
+# Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 adopt_loose_cells

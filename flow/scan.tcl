@@ -328,3 +328,122 @@ proc stitch_scan_chains {} {
   }
   remove_idle_ties
 }
+
+# Split placed items {x y payload} into compact clusters of at most size items
+# Each cut goes across the wider side at the share of the clusters that each half will hold.
+proc split_clusters {items size} {
+  set count [llength $items]
+  if {$count <= $size} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set clusters [expr {($count + $size - 1) / $size}]
+  set lower_clusters [expr {$clusters / 2}]
+  set lower_count [expr {$count * $lower_clusters / $clusters}]
+  return [concat [split_clusters [lrange $sorted 0 [expr {$lower_count - 1}]] $size] \
+      [split_clusters [lrange $sorted $lower_count end] $size]]
+}
+
+# Build the scan_en buffer tree by place and keep repair off it
+# The loads are clustered by place, at most eight to a buffer as Liberty's fanout limit asks,
+# and each buffer stands at its cluster's centre. Level by level the buffers are clustered
+# again, and one root buffer beside the port drives the top level. Every net of the tree is
+# then set dont_touch, since repair would rebuild it for a functional clock that it never sees.
+proc build_scan_enable_tree {} {
+  global scan_enable_fanout scan_enable_buffers
+  set block [ord::get_db_block]
+  set scan_en [$block findNet scan_en]
+  set port_box [[lindex [$scan_en getBTerms] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
+  # Take the loads off scan_en and the buffers that synthesis put on it
+  $scan_en setDoNotTouch 0
+  set items {}
+  set old_buffers {}
+  set old_nets {}
+  set pending [list $scan_en]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+          lappend old_nets $out
+        }
+        lappend old_buffers $inst
+        continue
+      }
+      set box [$inst getBBox]
+      lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  foreach item $items {
+    [lindex $item 2] disconnect
+  }
+  foreach inst $old_buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $old_nets {
+    odb::dbNet_destroy $net
+  }
+  set loads [llength $items]
+  puts "scan: [llength $old_buffers] buffers taken off scan_en, $loads loads"
+
+  # Buffer one level at a time up to the root
+  set level 0
+  set buffers 0
+  set tree_nets [list $scan_en]
+  while {1} {
+    set clusters [expr {[llength $items] > $scan_enable_fanout ? [split_clusters $items $scan_enable_fanout] : [list $items]}]
+    set root [expr {[llength $clusters] == 1}]
+    set master [[ord::get_db] findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
+    set next {}
+    set index 0
+    foreach cluster $clusters {
+      set x 0
+      set y 0
+      foreach item $cluster {
+        set x [expr {$x + [lindex $item 0]}]
+        set y [expr {$y + [lindex $item 1]}]
+      }
+      set x [expr {$root ? $port_x : $x / [llength $cluster]}]
+      set y [expr {$root ? $port_y : $y / [llength $cluster]}]
+      set name scan_en_tree_${level}_$index
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm X] connect $net
+      foreach item $cluster {
+        [lindex $item 2] connect $net
+      }
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      lappend next [list [expr {round($x)}] [expr {round($y)}] [$buffer findITerm A]]
+      lappend tree_nets $net
+      incr buffers
+      incr index
+    }
+    puts "scan: scan_en tree level $level, [llength $clusters] [$master getName] for [llength $items] loads"
+    set items $next
+    incr level
+    if {$root} break
+  }
+  [lindex $items 0 2] connect $scan_en
+
+  foreach net $tree_nets {
+    $net setDoNotTouch 1
+  }
+  puts "scan: scan_en tree of $buffers buffers and depth $level for $loads loads"
+}

@@ -77,6 +77,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set core_chains 7
+set scan_enable_fanout 8
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Read the kit and the SRAM
 proc read_views {} {
@@ -137,6 +139,12 @@ proc read_built_constraints {files} {
   set ::clock_tree_built 1
   read_constraints $files
   unset_case_analysis [get_ports scan_en]
+
+  # Bound scan_en by what a 40 ns shift cycle leaves after the tester's quarter
+  # Sign-off holds scan_en constant in both modes, and the tester changes it only between shift
+  # and capture at 25 MHz. Timed at the functional period, it made repair rebuild its tree for speed.
+  set_max_delay -from [get_ports scan_en] 30.0
+
   set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin}] \
       [get_pins {*u_macro/A_CLK *u_macro/A_BIST_CLK}]
 }
