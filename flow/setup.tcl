@@ -200,9 +200,16 @@ proc read_corner_spefs {stem corners} {
 }
 
 # Give every stage the same parasitic estimate
+# The platform's single signal value has about three times the resistance of Metal4 and Metal5,
+# which is what long nets are routed on, so repair buffered them for wire that never came. The
+# resistance is taken from the routed layers of nets over 300 um in run g02 (horizontal: Metal5
+# 63%, Metal3 37%; vertical: Metal4 80%, Metal2 20%) and the capacitance from those of all nets
+# (horizontal: Metal5 52%, Metal3 48%; vertical: Metal4 60%, Metal2 40%), with the layer values.
 proc set_wire_values {} {
   global platform
   source $platform/setRC.tcl
+  set_wire_rc -signal -h_resistance 1.00e-03 -v_resistance 1.01e-03 \
+      -h_capacitance 1.32e-04 -v_capacitance 1.68e-04
 }
 
 # Find instances by name pattern, with either hierarchy separator
