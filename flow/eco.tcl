@@ -182,17 +182,23 @@ foreach name $bus {
   $buffer setPlacementStatus PLACED
 }
 
+# Remove the wires of the moved nets, so that repair buffers them by length
+set rerouted [remove_changed_wires $block $base_notes $bus]
+
 # Buffer the long est nets and repair the interface paths
-set repair_timing_options {}
-run_hook eco_repair
+# Every net is cut into segments of at most 600 um. The placement estimate gives these Metal5
+# runs half the capacitance that extraction finds (0.13 against 0.25 fF/um at the slow corner),
+# so repair alone left 1.5 mm on one flip-flop, over its 0.30 pF limit. 600 um of extracted
+# wire is half that limit.
+set max_wire_length 600
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
-repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 legalize_changed $block $base_notes
 
 # Route the changed nets again
-set rerouted [remove_changed_wires $block $base_notes $bus]
+set rerouted [lsort -unique [concat $rerouted [remove_changed_wires $block $base_notes $bus]]]
 global_route -end_incremental
 detailed_route -output_drc $stage_out/eco_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
