@@ -48,8 +48,10 @@ output_ns = [0.0, 4.2]
 [frozen]
 start = "$base/final/vce.def"
 keep = ["logic", "clock_tree", "outline", "pins", "pin_order"]
-except = ["est_data*", "est_tag*", "est_valid", "est_ready"]
-reason = "the ECO moves the 66 pins of the estimate bus to the east end of the north edge, in the precoder's order, because the precoder has moved east in the chip floorplan"
+# The est pins move east. err_data[0] stays in its slot, but with the bus gone it is the first
+# pin of the north edge, which pin_order counts as a change.
+except = ["est_data*", "est_tag*", "est_valid", "est_ready", "err_data[0]"]
+reason = "the ECO moves the 66 pins of the estimate bus to the east end of the north edge, in the precoder's order, because the precoder has moved east in the chip floorplan; err_data[0] then leads the north edge without moving"
 
 # Instances that the ECO adds, resizes or moves, at most 1,500 in all
 [[goal]]
