@@ -442,6 +442,7 @@ proc build_scan_enable_tree {} {
   }
   [lindex $items 0 2] connect $scan_en
 
+  # Keep repair off the tree
   foreach net $tree_nets {
     $net setDoNotTouch 1
   }
