@@ -193,7 +193,9 @@ set rerouted [remove_changed_wires $block $base_notes $bus]
 set max_wire_length 600
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin
+
+# Repair setup without taking those buffers out or rebuilding logic
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 legalize_changed $block $base_notes
 
