@@ -356,7 +356,8 @@ proc split_clusters {items size} {
 # The loads are clustered by place, at most eight to a buffer as Liberty's fanout limit asks,
 # and each buffer stands at its cluster's centre. Level by level the buffers are clustered
 # again, and one root buffer beside the port drives the top level. Every net of the tree is
-# then set dont_touch, since repair would rebuild it for a functional clock that it never sees.
+# and their buffers then set dont_touch, since repair would rebuild it for a functional clock
+# that it never sees.
 proc build_scan_enable_tree {} {
   global scan_enable_fanout scan_enable_buffers
   set block [ord::get_db_block]
@@ -442,9 +443,14 @@ proc build_scan_enable_tree {} {
   }
   [lindex $items 0 2] connect $scan_en
 
-  # Keep repair off the tree
+  # Keep repair off the tree, its buffers' sizes included
   foreach net $tree_nets {
     $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
   }
   puts "scan: scan_en tree of $buffers buffers and depth $level for $loads loads"
 }
