@@ -28,7 +28,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(1); echo "settings $(2)"; } > $@.new && 
 
 .PHONY: all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place \
 	check-floorplan check-floorplan-bad check-clock-latency check-clock-latency-bad check-tm2 check-tm2-bad \
-	signoff signoff-quick signoff-record pictures ci print-tools clean FORCE
+	signoff signoff-quick pictures ci print-tools clean FORCE
 
 all: gds handoff check-floorplan check-clock-latency check-tm2 check-handoff pictures
 
@@ -160,25 +160,63 @@ equiv-place: $(BUILD)/place/$(DESIGN).odb
 	LANES=$(LANES) RTL_FILES="$(RTL)" $(EQUIV_SCRIPT) --netlist $(BUILD)/place/$(DESIGN).v \
 	    --stages $(BUILD)/synth/stages --out $(BUILD)/equiv/place --scan
 
-# Sign-off of the final layout and the project's own checks
-# Every check runs, and the target fails at the end if any of them failed.
-# The gate-level simulations run on the final netlist.
-OWN_CHECKS := check-floorplan check-clock-latency check-tm2 check-handoff scan-shift four-state
+# Sign-off of both revisions and the project's own checks
+# Every check runs, and a target fails at the end if any of them failed. The two runs of the
+# sign-off command go side by side, each with its own log. SIGNOFF_FLAGS gives both runs
+# --record or --release. The gate-level simulations run on each revision's final netlist.
+SIGNOFF_FLAGS ?=
+BASE_CHECKS := check-floorplan check-clock-latency check-tm2 check-handoff-base check-port-models-base \
+	scan-shift four-state
+ECO_CHECKS := equiv-eco check-eco-pins check-eco-freeze check-eco-count check-eco-clock-latency check-tm2-eco \
+	check-handoff-eco check-port-models-eco scan-shift-eco four-state-eco
+BAD_CHECKS := check-clock-latency-bad check-tm2-bad check-eco-pins-bad check-eco-freeze-bad check-eco-count-bad \
+	check-eco-clock-latency-bad check-port-models-bad
 
-signoff: gds
-	failed=""; \
-	signoff run signoff/vce.toml --out build/signoff/vce || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do \
+.PHONY: signoff-base signoff-eco scan-shift-eco four-state-eco
+
+run_signoff = signoff run signoff/$(1).toml --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
+run_checks = for check in $(1); do \
+	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/final/$(DESIGN).v || failed="$$failed $$check"; \
-	done; \
+	done
+
+signoff: gds eco
+	mkdir -p build/signoff
+	failed=""; \
+	( $(call run_signoff,vce) ) & base=$$!; \
+	( $(call run_signoff,vce_eco) ) & eco=$$!; \
+	wait $$base || failed="$$failed signoff-vce"; \
+	wait $$eco || failed="$$failed signoff-vce_eco"; \
+	tail -n 40 build/signoff/vce.log build/signoff/vce_eco.log; \
+	$(call run_checks,$(BASE_CHECKS) $(ECO_CHECKS) $(BAD_CHECKS)); \
+	echo "signoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+signoff-base: gds
+	mkdir -p build/signoff
+	failed=""; \
+	$(call run_signoff,vce) || failed="$$failed signoff-vce"; \
+	tail -n 40 build/signoff/vce.log; \
+	$(call run_checks,$(BASE_CHECKS) check-clock-latency-bad check-tm2-bad); \
+	echo "signoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+signoff-eco: eco
+	mkdir -p build/signoff
+	failed=""; \
+	$(call run_signoff,vce_eco) || failed="$$failed signoff-vce_eco"; \
+	tail -n 40 build/signoff/vce_eco.log; \
+	$(call run_checks,$(ECO_CHECKS) check-eco-pins-bad check-eco-freeze-bad check-eco-count-bad \
+	    check-eco-clock-latency-bad); \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
 signoff-quick: gds
 	signoff run signoff/vce.toml --only slack,electrical,clocks --out build/signoff/quick
 
-signoff-record:
-	signoff run signoff/vce.toml --record --out build/signoff/vce
+# Gate-level simulations of the ECO's final netlist, on the base's chain report
+scan-shift-eco four-state-eco: %-eco: $(ECO_FINAL)/$(DESIGN).odb
+	$(MAKE) --no-print-directory $* NETLIST=$(ECO_FINAL)/$(DESIGN).v SIM_OUT=$(ECO_BUILD)/sim/final
 
 # Pictures
 pictures: doc/layout_placed.png doc/layout_routed.png

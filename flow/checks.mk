@@ -39,6 +39,9 @@ check-clock-latency-bad: $(BUILD)/final/$(DESIGN).odb
 check-tm2: $(BUILD)/final/$(DESIGN).gds
 	$(PYTHON) scripts/check_tm2.py $<
 
+check-tm2-eco:
+	$(PYTHON) scripts/check_tm2.py $(ECO_FINAL)/$(DESIGN).gds
+
 check-tm2-bad: $(BUILD)/final/$(DESIGN).gds
 	@tests/cases/check_tm2_bad/run.sh $< $(BUILD)/check_tm2_bad
 
