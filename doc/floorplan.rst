@@ -263,15 +263,24 @@ Chains     Clock     Flops
 7          hclk      74
 =========  ========  ======
 
-The 41 clock gates (sg13g2_slgcp_1) have SCE on scan_en. Repair gives scan_en
-a buffer tree in which no net drives more than eight pins.
+The 41 clock gates (sg13g2_slgcp_1) have SCE on scan_en. The scan_en tree is
+built once the timing-driven placement is done. Its 4,618 loads are clustered
+by place, at most eight to a buffer, with each buffer at its cluster's centre,
+and the buffers are clustered again level by level up to one root beside the
+port. That gives 664 buffers in five levels (578 sg13g2_buf_2, 73
+sg13g2_buf_4 and 13 sg13g2_buf_8). The tree's nets and buffers are dont_touch,
+so repair neither rebuilds nor resizes it. After the clock tree the flow's own
+constraints free scan_en and bound it to 30 ns, the shift cycle less the
+tester's quarter, so that repair sees the shift paths without timing the tree
+at the functional period.
 
 Placement
 ---------
 
 Placement runs a first global placement, stitches the chains, places again
-timing-driven, then repairs slew, capacitance and fanout, legalizes, mends
-setup and legalizes again. Hold is left for after the clock tree. Timing at
+timing-driven without the placer's own repairs, builds the scan_en tree, then
+repairs slew, capacitance and fanout, legalizes, mends setup and legalizes
+again. Hold is left for after the clock tree. Timing at
 placement uses the slow corner, placement parasitics, 5% derates and the
 specification's uncertainty, with ideal clocks.
 
