@@ -26,6 +26,9 @@ step() {
 # Bench, mutants and the lock
 step function signoff run signoff/vce.toml --only lock,design,bench,coverage,mutants --out build/ci/so_function
 
+# The ECO revision's configuration against the same locked limits
+step eco-lock signoff run signoff/vce_eco.toml --only lock,design --out build/ci/so_eco_lock
+
 # Synthesis and the flow through global placement
 step flow make place
 
