@@ -135,14 +135,14 @@ foreach {group side ports} $eco_port_groups {
 }
 set held_insts {}
 foreach inst [$block getInsts] {
-  if {![dict exists $path_insts [$inst getName]]} {
+  if {![dict exists $path_insts [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_insts $inst
   }
 }
 set held_nets {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $path_nets [$net getName]]} {
+  if {![$net isSpecial] && ![dict exists $path_nets [$net getName]] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
@@ -211,10 +211,11 @@ set antenna_violations [check_antennas]
 # Protect the gates that the new long wires reach, and route the diodes' nets
 # Each reroute can break the rule on another long net, so this repeats up to three times.
 for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
+  set round_notes [note_instances $block]
   global_route -start_incremental
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  legalize_changed $block $base_notes
-  set rerouted [lsort -unique [concat $rerouted [remove_changed_wires $block $base_notes $bus]]]
+  legalize_changed $block $round_notes
+  set rerouted [lsort -unique [concat $rerouted [remove_changed_wires $block $round_notes {}]]]
   global_route -end_incremental
   detailed_route -output_drc $stage_out/eco_drc.rpt \
       -bottom_routing_layer [lindex [split $signal_layers -] 0] \
@@ -223,9 +224,12 @@ for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
   set antenna_violations [check_antennas]
   puts "eco: antenna round $round left $antenna_violations violations"
 }
+if {$antenna_violations > 0} {
+  error "eco: $antenna_violations antenna violations left after three rounds of repair"
+}
 run_hook routed
 
-# Let go of the held cells and nets
+# Let go of the cells and nets held for repair
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
