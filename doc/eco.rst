@@ -65,39 +65,130 @@ ingress pins do not move, and only the tighter budgets act on them.
 Method
 ------
 
-``make eco`` runs ``flow/eco.tcl`` on the base's final database and writes
-the ECO's stages to ``build/vce_eco/``. The steps are:
+``make eco`` runs ``flow/eco.tcl`` on the base's final database in
+``build/vce/final/`` and writes the ECO's database, DEF, netlist, one SPEF for
+each RC corner and the merged GDS to ``build/vce_eco/final/``, with the log
+``eco.log``. The script takes these steps:
 
 1. Read the base's final database, the kit's views at the slow and fast
    corners, the ECO's functional constraints as they stand once the tree is
    built, and each corner's extracted parasitics.
 2. Report the slack of each port group against its ECO budget, before any
    change.
-3. Mark every instance of the base as locked in place, so that legalization
-   can move only the ECO's own cells.
-4. Move the est pins to their new slots, and move their port buffers to the
-   new pins.
-5. Remove the filler cells, buffer the est nets along their new length and
-   repair setup, hold, slew and capacitance on the paths of the two
-   interfaces, with new cells placed and legalized around the locked ones.
-6. Route globally in incremental mode, remove the wires of every net whose
-   pins changed or moved, and route those nets in detail.
-7. Repair antennas on the rerouted nets, route again where diodes were added,
-   and place the filler cells again.
-8. Write the database, the DEF, the netlist and one SPEF for each RC corner,
-   then merge the GDS.
+3. Remove the filler cells, and mark every instance and net dont_touch that
+   does not lie between an interface port and its first register. Repair can
+   then change only the port buffers, the gates behind them and the nets up to
+   the registers, so the clock tree, the registers and the rest of the logic
+   stay as they are.
+4. Start an incremental global route, move the est pins to their new slots
+   and move each est port buffer into the top row at its new pin. The wires
+   of the moved nets are removed.
+5. Buffer the est nets in segments of at most 600 um (see Repeaters), repair
+   setup without removing buffers or rebuilding logic, and repair hold. The
+   new, resized and moved cells are then legalized with every other cell
+   locked, and each locked cell gets its own status back afterwards.
+6. Remove the wires of every net on a changed cell or a moved pin, end the
+   incremental global route and route those nets in detail. The router cures
+   the antenna violations that it finds with jumpers. If ``check_antennas``
+   still finds one, diodes are added and routed in up to three more rounds,
+   each of which legalizes and reroutes only what it added, and the script
+   stops if any violation is left.
+7. Place the filler cells again and write the database, the DEF, the netlist
+   without filler cells and the three SPEF files. The port groups are then
+   reported again on the new SPEF files.
 
-Each run of ``make eco`` is one ECO round. A round that misses is diagnosed
-from its paths, and the next round changes the script, never the base.
+The rows that no cell or wire of the ECO touches get the same filler cells
+in the same places, because a filler's name is made from its row and site.
+
+Each run of ``make eco`` is one ECO round, recorded in ``runs/`` as e01, e02
+and so on. A round that misses is diagnosed from its paths and reports, and
+the next round changes the script, never the base. The script is
+deterministic: run again on the same base, it writes the same DEF.
+
+To try the script on a copy of the base, give make both folders and keep it
+from rebuilding the copy::
+
+    make eco equiv-eco eco-timing BUILD=build/eco_base ECO_BUILD=build/eco_dev \
+        -o build/eco_base/final/vce.odb
+
+``make eco-timing`` times the base under the ECO budgets and the ECO layout,
+each in both modes at the slow and fast corners on its own SPEF files, and
+prints the slack of each port group with the worst setup, hold and TNS.
+``make equiv-eco`` proves the ECO's final netlist equal to the RTL with
+scan_en held at 0, as ``make equiv-place`` does for the base. Sign-off reads
+the same folders through two variables::
+
+    signoff run signoff/vce_eco.toml -D base=build/eco_base -D eco=build/eco_dev \
+        --only bench,frozen,equiv,slack,electrical,clocks,placement,routing,antenna,goals,sdc,constrained \
+        --out build/signoff/eco_dev
+
+Note that the goals check needs ``bench`` in such a run, since the locked
+throughput goal is computed from the workload's figures.
+
+Repeaters
+~~~~~~~~~
+
+The est nets run from the normalizer's flip-flops at x = 890 to 1,040 um to
+port buffers at x = 2,293 to 2,480 um, about 1.3 to 1.6 mm, mostly on Metal5
+along the north band. Round e01 left them unbuffered, because the placement
+estimate gives these runs 0.13 fF/um where the extracted max RC SPEF gives
+0.25 fF/um (net6102, 1,462 um of route: 0.19 pF estimated, 0.37 pF
+extracted). Nine flip-flops then drove more than their 0.30 pF limit.
+
+The repeater spacing keeps every segment at half of that limit on extracted
+wire at the slow corner::
+
+    0.5 x 0.30 pF / 0.25 fF/um = 600 um
+
+Each est net therefore gets two or three repeaters. In round e03 these are
+170 sg13g2_buf_1 cells, and the worst est output path (est_data[16]) keeps
+1.111 ns of slack against the 4.2 ns budget at the slow corner.
+
+Result
+------
+
+Round e03 ran the script of commit bae63df on a copy of the base's final
+database (``build/eco_base``) whose figures are those of run g02 (28,287
+placed cells, +1.072 ns of setup slack). The sign-off command timed it in
+both modes at all three corners, and the table gives its worst path of each
+port group in func mode. The script of commit 22d68c4 writes the same DEF.
+
+=====================================  ===========  ==========  ==========
+Port group                             Budget (ns)  Slow (ns)   Fast (ns)
+=====================================  ===========  ==========  ==========
+Error ingress inputs, setup            3.75 in      +2.506      +3.692
+err_ready, setup                       4.2 out      +2.551      +3.417
+est outputs, setup                     4.2 out      +1.111      +2.939
+est_ready, setup                       3.75 in      +1.566      +3.326
+Error ingress inputs, hold             0 in         +0.246      +0.061
+est outputs, hold                      0 out        +1.523      +0.496
+=====================================  ===========  ==========  ==========
+
+The worst setup path of the layout is still the base's scan_out[2] path
+(+1.073 ns in func mode, +1.954 ns in shift mode at the slow corner), and the
+worst hold path the base's ahb_addr[8] input (+0.050 ns at the fast corner).
+The script added 173 cells, resized 2 and moved 66, routed 325 nets again
+and left no router violation, and the equivalence tool proved the netlist
+equal to the RTL (``tools/logs/eco_equiv.txt``). Every sign-off check of the
+run above passed, and so did ``make check-eco-pins``, ``check-eco-freeze``,
+``check-eco-count`` and ``check-eco-clock-latency`` (clk_core insertion
+1.002 to 1.713 ns at the slow corner). DRC, LVS, the IR drop, the
+gate-level simulations and the hand-off views were not run on this layout.
 
 Instance budget
 ---------------
 
 At most 1,500 instances other than clock buffers, clock gates, flip-flops and
-SRAMs may be added, resized or moved in total. Filler cells are removed and
-placed again in every row that the ECO touches. They carry no logic, so they
-are counted apart and left out of the 1,500, and the records give their
-number. Antenna diodes count as added instances.
+SRAMs may be added, resized or moved in total. Antenna diodes count as added
+instances. Filler cells carry no logic, so they are counted apart and left
+out of the 1,500. ``make check-eco-count`` gives their changes on a line of
+their own, and sign-off's figures cells_added, cells_resized and cells_moved
+leave them out too. In round e01 both counted 9 added cells, while
+``check-eco-count`` also found 99 filler cells added.
+
+Round e03 added 173 cells (170 repeaters and 3 hold buffers), resized 2 port
+buffers of the error ingress and moved the 66 est port buffers, 241 in all.
+Its filler changes were 4,014 added, 3,945 removed and 111 resized.
 
 Freeze
 ------
@@ -109,6 +200,13 @@ The ECO must not change:
 - the outline, the rows and the power grid;
 - any pin other than the est pins, in place, layer or shape;
 - the wires of nets that it does not touch.
+
+The router keeps every sound wire, but it may shift the wires of a few
+untouched nets to make way for the new ones. In
+round e03 the script routed 325 nets again and sign-off counted 357 rerouted
+nets. Of the 32 others one is a clock net (clknet_leaf_10_u_ingress__001_),
+whose tree cells, places and sinks are unchanged, and the clock checks of
+sign-off and ``make check-eco-clock-latency`` passed.
 
 Checks
 ------
@@ -123,7 +221,7 @@ Logic equal to the frozen RTL                   the equivalence tool on the ECO'
 Clock tree, outline, other pins and their       sign-off's frozen check, keeping
 order unchanged                                 logic, clock_tree, outline, pins
                                                 and pin_order, with the est pins
-                                                excepted
+                                                and err_data[0] excepted
 Only the est bus moved, in order, at the east   ``make check-eco-pins``
 end, every other pin as in the base
 No clock buffer, clock gate, flip-flop or       ``make check-eco-freeze``
@@ -135,6 +233,10 @@ Bracketed budgets, both modes, every corner     sign-off of
                                                 ``signoff/vce_eco.toml``
 Models agree with the layout at the ports       ``make check-port-models``
 ==============================================  =================================
+
+err_data[0] is excepted because pin_order judges each pin by its neighbor to
+the west. With the bus gone, err_data[0] leads the north edge without moving,
+and ``make check-eco-pins`` holds it to its base slot and shape.
 
 Each of the project's own ECO checks has a bad-input case that must make it
 fail.
