@@ -57,10 +57,6 @@ set slot_last [expr {([$core xMax] - $pin_width / 2 - $slot_zero) / $pitch}]
 set bus_first [expr {$slot_zero + ($slot_last - [llength $bus] + 1) * $pitch}]
 
 # Keep the base's gap between interfaces east of the AHB-Lite pins
-proc pin_centre {block name} {
-  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-  return [expr {([$box xMin] + [$box xMax]) / 2}]
-}
 set ingress_first [pin_centre $block [lindex [read_port_list flow/neighbors/error_collector.txt] 0]]
 set group_gap [expr {($ingress_first - [lindex $bus_x end]) / $pitch - 1}]
 set ahb_east 0
@@ -76,10 +72,13 @@ if {$bus_first - $ahb_east < ($group_gap + 1) * $pitch} {
 }
 
 # Check that no pin of that layer stands in the new slots
+set slots_x0 [expr {$bus_first - $pitch / 2}]
+set slots_x1 [expr {$slot_zero + $slot_last * $pitch + $pitch / 2}]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] eq $pin_layer && [$box yMax] >= $pin_y0 && [$box xMax] >= $bus_first - $pitch / 2 && [$box xMin] <= $slot_zero + $slot_last * $pitch + $pitch / 2} {
+      if {[[$box getTechLayer] getName] eq $pin_layer && [$box yMax] >= $pin_y0 &&
+          [$box xMax] >= $slots_x0 && [$box xMin] <= $slots_x1} {
         error "eco: [$bterm getName] stands in the new est slots"
       }
     }
@@ -93,22 +92,6 @@ remove_fillers
 # Repair may change only the cells between the interface ports and their first registers and
 # the nets up to those registers, so that the clock tree, the registers and all other logic
 # stay as the base has them.
-set stop_masters [dict create]
-proc stops_walk {inst} {
-  global stop_masters
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {![dict exists $stop_masters $name]} {
-    set stop [expr {[$master getType] eq "BLOCK"}]
-    foreach pin [get_lib_pins -quiet -of_objects [lindex [get_lib_cells -quiet $name] 0]] {
-      if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
-        set stop 1
-      }
-    }
-    dict set stop_masters $name $stop
-  }
-  return [dict get $stop_masters $name]
-}
 set path_insts [dict create]
 set path_nets [dict create]
 foreach {group side ports} $eco_port_groups {
@@ -254,8 +237,13 @@ foreach inst [changed_instances $block $base_notes] {
     dict incr counts moved
   }
 }
-set drc_lines [llength [lsearch -all -regexp [split [read [set handle [open $stage_out/eco_drc.rpt]]] \n] {violation type}]]
+set handle [open $stage_out/eco_drc.rpt]
+set drc_report [read $handle]
 close $handle
+set drc_lines [regexp -all -line {^\s*violation type} $drc_report]
+if {$drc_lines == 0 && [string trim $drc_report] ne ""} {
+  error "eco: $stage_out/eco_drc.rpt holds lines that are not router violations"
+}
 puts [format "eco: %d added, %d resized, %d moved (filler cells aside), %d nets routed again, %d router violations, %d antenna violations" \
     [dict get $counts added] [dict get $counts resized] [dict get $counts moved] [llength $rerouted] $drc_lines $antenna_violations]
 

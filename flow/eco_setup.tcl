@@ -43,6 +43,33 @@ proc report_port_slack {stage} {
   }
 }
 
+# Give the x of a pin's centre in database units
+proc pin_centre {block name} {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Tell whether a cell ends the walk along an interface path
+# Registers, clock gates and SRAMs end it, found by their clock pins in Liberty.
+proc stops_walk {inst} {
+  global stop_masters
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![info exists stop_masters]} {
+    set stop_masters [dict create]
+  }
+  if {![dict exists $stop_masters $name]} {
+    set stop [expr {[$master getType] eq "BLOCK"}]
+    foreach pin [get_lib_pins -quiet -of_objects [lindex [get_lib_cells -quiet $name] 0]] {
+      if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
+        set stop 1
+      }
+    }
+    dict set stop_masters $name $stop
+  }
+  return [dict get $stop_masters $name]
+}
+
 # Note the master, place and orientation of every instance
 proc note_instances {block} {
   set notes [dict create]
