@@ -10,4 +10,4 @@ b01,2026-12-25,97b8948,final,0.841,0.00,0.030,46 tracks on 46 edges (0.0% of die
 g01,2026-12-25,4084028,signoff,1.072,0.00,0.048,8 tracks on 8 edges (0.0% of die over 100%),0,523474,56.43
 g02,2026-12-25,67659ae,signoff,1.072,0.00,0.048,0 (tightest 97%),0,523474,55.01
 a01,2026-12-25,d8bdeb9,final,1.272,0.00,0.050,0 (tightest 94%),0,513778,56.11
-g03,2026-12-25,347c7bf,signoff,1.227,0.00,0.054,0 (tightest 94%),0,515990,56.19
+g03,2026-12-25,347c7bf,signoff,1.227,0.00,0.054,0 (tightest 96%),0,515990,56.19
