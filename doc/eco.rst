@@ -175,6 +175,12 @@ run above passed, and so did ``make check-eco-pins``, ``check-eco-freeze``,
 1.002 to 1.713 ns at the slow corner). DRC, LVS, the IR drop, the
 gate-level simulations and the hand-off views were not run on this layout.
 
+Round e04 ran the script of commit b272905 unchanged on a base that the base
+flow had rebuilt with other cell and net names. The same checks passed with
+231 changed instances, and the worst est output (est_data[37]) kept
+1.256 ns of slack at the slow corner. The base that is signed off again still
+needs its own round.
+
 Instance budget
 ---------------
 
