@@ -83,7 +83,8 @@ each RC corner and the merged GDS to ``build/vce_eco/final/``, with the log
 4. Start an incremental global route, move the est pins to their new slots
    and move each est port buffer into the top row at its new pin. The wires
    of the moved nets are removed.
-5. Buffer the est nets in segments of at most 600 um (see Repeaters), repair
+5. Buffer every net of the interface paths in segments of at most 600 um
+   (see Repeaters), repair
    setup without removing buffers or rebuilding logic, and repair hold. The
    new, resized and moved cells are then legalized with every other cell
    locked, and each locked cell gets its own status back afterwards.
@@ -140,46 +141,47 @@ wire at the slow corner::
 
     0.5 x 0.30 pF / 0.25 fF/um = 600 um
 
-Each est net therefore gets two or three repeaters. In round e03 these are
-170 sg13g2_buf_1 cells, and the worst est output path (est_data[16]) keeps
-1.111 ns of slack against the 4.2 ns budget at the slow corner.
+Each est net therefore gets two or three repeaters. The spacing holds for all
+the interface paths, so a few error ingress nets that run over 600 um from
+their port buffer to their register get one as well. In round e04 the
+repeaters are 165 sg13g2_buf_1 cells, 155 on the est nets and 10 on err_data
+nets, and the worst est output path (est_data[37]) keeps 1.256 ns of slack
+against the 4.2 ns budget at the slow corner.
 
 Result
 ------
 
-Round e03 ran the script of commit bae63df on a copy of the base's final
-database (``build/eco_base``) whose figures are those of run g02 (28,287
-placed cells, +1.072 ns of setup slack). The sign-off command timed it in
-both modes at all three corners, and the table gives its worst path of each
-port group in func mode. The script of commit 22d68c4 writes the same DEF.
+Round e04 ran the script of commit b272905 on the base's final database in
+``build/vce/final``, whose DEF run g03 found byte for byte equal to its
+signed-off build of commit 347c7bf. The sign-off command timed the ECO layout
+in both modes at all three corners, and the table gives its worst path of
+each port group in func mode.
 
 =====================================  ===========  ==========  ==========
 Port group                             Budget (ns)  Slow (ns)   Fast (ns)
 =====================================  ===========  ==========  ==========
-Error ingress inputs, setup            3.75 in      +2.506      +3.692
-err_ready, setup                       4.2 out      +2.551      +3.417
-est outputs, setup                     4.2 out      +1.111      +2.939
-est_ready, setup                       3.75 in      +1.566      +3.326
-Error ingress inputs, hold             0 in         +0.246      +0.061
-est outputs, hold                      0 out        +1.523      +0.496
+Error ingress inputs, setup            3.75 in      +2.688      +3.745
+err_ready, setup                       4.2 out      +2.408      +3.359
+est outputs, setup                     4.2 out      +1.256      +2.984
+est_ready, setup                       3.75 in      +1.299      +3.240
+Error ingress inputs, hold             0 in         +0.350      +0.100
+est outputs, hold                      0 out        +1.498      +0.495
 =====================================  ===========  ==========  ==========
 
-The worst setup path of the layout is still the base's scan_out[2] path
-(+1.073 ns in func mode, +1.954 ns in shift mode at the slow corner), and the
-worst hold path the base's ahb_addr[8] input (+0.050 ns at the fast corner).
-The script added 173 cells, resized 2 and moved 66, routed 325 nets again
-and left no router violation, and the equivalence tool proved the netlist
-equal to the RTL (``tools/logs/eco_equiv.txt``). Every sign-off check of the
-run above passed, and so did ``make check-eco-pins``, ``check-eco-freeze``,
+The worst path of the layout is a recovery check of the base
+(u_core_reset.second to u_normalizer.est_data[6], +1.234 ns at the slow
+corner), the worst shift setup path is +1.630 ns, and the worst hold path is
+the base's ahb_wdata[0] input (+0.056 ns at the fast corner). The script
+added 165 repeaters and moved the 66 est port buffers, 231 instances in all,
+routed 307 nets again and left no router violation, and the equivalence tool
+proved the netlist equal to the RTL. Every sign-off check of the run above
+passed, and so did ``make check-eco-pins``, ``check-eco-freeze``,
 ``check-eco-count`` and ``check-eco-clock-latency`` (clk_core insertion
-1.002 to 1.713 ns at the slow corner). DRC, LVS, the IR drop, the
-gate-level simulations and the hand-off views were not run on this layout.
+1.066 to 1.774 ns at the slow corner). DRC, LVS, the IR drop, the gate-level
+simulations and the hand-off views were not run on this layout.
 
-Round e04 ran the script of commit b272905 unchanged on a base that the base
-flow had rebuilt with other cell and net names. The same checks passed with
-231 changed instances, and the worst est output (est_data[37]) kept
-1.256 ns of slack at the slow corner. The base that is signed off again still
-needs its own round.
+The script was developed in rounds e01 to e03 on a copy of run g02's layout,
+where round e03 passed the same checks with 241 changed instances.
 
 Instance budget
 ---------------
@@ -192,9 +194,8 @@ their own, and sign-off's figures cells_added, cells_resized and cells_moved
 leave them out too. In round e01 both counted 9 added cells, while
 ``check-eco-count`` also found 99 filler cells added.
 
-Round e03 added 173 cells (170 repeaters and 3 hold buffers), resized 2 port
-buffers of the error ingress and moved the 66 est port buffers, 241 in all.
-Its filler changes were 4,014 added, 3,945 removed and 111 resized.
+Round e04 added 165 repeaters and moved the 66 est port buffers, 231 in all.
+Its filler changes were 4,521 added, 4,450 removed and 111 resized.
 
 Freeze
 ------
@@ -209,9 +210,10 @@ The ECO must not change:
 
 The router keeps every sound wire, but it may shift the wires of a few
 untouched nets to make way for the new ones. In
-round e03 the script routed 325 nets again and sign-off counted 357 rerouted
-nets. Of the 32 others one is a clock net (clknet_leaf_10_u_ingress__001_),
-whose tree cells, places and sinks are unchanged, and the clock checks of
+round e04 the script routed 307 nets again and sign-off counted 348 rerouted
+nets. Four of the 41 others are leaf nets of the clock tree
+(clknet_leaf_6_u_ingress__001_ and three leaves under u_pilot's clock gate).
+Their cells, places and sinks are unchanged, and the clock checks of
 sign-off and ``make check-eco-clock-latency`` passed.
 
 Checks
