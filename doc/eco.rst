@@ -170,15 +170,16 @@ est outputs, hold                      0 out        +1.498      +0.495
 
 The worst path of the layout is a recovery check of the base
 (u_core_reset.second to u_normalizer.est_data[6], +1.234 ns at the slow
-corner), the worst shift setup path is +1.630 ns, and the worst hold path is
-the base's ahb_wdata[0] input (+0.056 ns at the fast corner). The script
+corner, and +1.630 ns from rst_core_n in shift mode), and the worst hold path
+is the base's ahb_wdata[0] input (+0.056 ns at the fast corner). The script
 added 165 repeaters and moved the 66 est port buffers, 231 instances in all,
 routed 307 nets again and left no router violation, and the equivalence tool
-proved the netlist equal to the RTL. Every sign-off check of the run above
-passed, and so did ``make check-eco-pins``, ``check-eco-freeze``,
-``check-eco-count`` and ``check-eco-clock-latency`` (clk_core insertion
-1.066 to 1.774 ns at the slow corner). DRC, LVS, the IR drop, the gate-level
-simulations and the hand-off views were not run on this layout.
+proved the netlist equal to the RTL (``tools/logs/eco_equiv.txt``). Every
+sign-off check of the run above passed, and so did ``make check-eco-pins``,
+``check-eco-freeze``, ``check-eco-count`` and ``check-eco-clock-latency``
+(clk_core insertion 1.066 to 1.774 ns at the slow corner). DRC, LVS, the IR
+drop, the gate-level simulations and the hand-off views were not run on this
+layout.
 
 The script was developed in rounds e01 to e03 on a copy of run g02's layout,
 where round e03 passed the same checks with 241 changed instances.
