@@ -94,12 +94,16 @@ each RC corner and the merged GDS to ``build/vce_eco/final/``, with the log
    still finds one, diodes are added and routed in up to three more rounds,
    each of which legalizes and reroutes only what it added, and the script
    stops if any violation is left.
-7. Place the filler cells again and write the database, the DEF, the netlist
-   without filler cells and the three SPEF files. The port groups are then
-   reported again on the new SPEF files.
+7. Put back, under its own name, every filler cell of the base that no cell
+   of the ECO overlaps, fill the gaps left beside the ECO's cells with new
+   ones, and write the database, the DEF, the netlist without filler cells
+   and the three SPEF files. The port groups are then reported again on the
+   new SPEF files.
 
-The rows that no cell or wire of the ECO touches get the same filler cells
-in the same places, because a filler's name is made from its row and site.
+Refilling every row from scratch would shift the fillers of each row that the
+ECO touches from the first new cell onwards. In round e04 that changed 4,521
+filler cells for 231 changed logic cells, so round e05 puts the base's fillers
+back and fills only the new gaps.
 
 Each run of ``make eco`` is one ECO round, recorded in ``runs/`` as e01, e02
 and so on. A round that misses is diagnosed from its paths and reports, and
@@ -188,15 +192,16 @@ Instance budget
 ---------------
 
 At most 1,500 instances other than clock buffers, clock gates, flip-flops and
-SRAMs may be added, resized or moved in total. Antenna diodes count as added
-instances. Filler cells carry no logic, so they are counted apart and left
-out of the 1,500. ``make check-eco-count`` gives their changes on a line of
-their own, and sign-off's figures cells_added, cells_resized and cells_moved
-leave them out too. In round e01 both counted 9 added cells, while
-``check-eco-count`` also found 99 filler cells added.
+SRAMs may be added, resized or moved in total. Antenna diodes and filler cells
+count too. ``make check-eco-count`` holds the sum of logic cells, diodes and
+fillers to 1,500. Sign-off's figures cells_added, cells_resized and
+cells_moved leave filler cells out, and its goal holds their sum to 1,500 as
+well.
 
-Round e04 added 165 repeaters and moved the 66 est port buffers, 231 in all.
-Its filler changes were 4,521 added, 4,450 removed and 111 resized.
+Round e05 added 165 repeaters and moved the 66 est port buffers, 231 logic
+cells in all, and changed 495 filler cells (367 added and 128 resized, where a
+new filler took the name of a removed one). That is 726 changed instances of
+the 1,500.
 
 Freeze
 ------

@@ -85,7 +85,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Take the filler cells out, to give repair room
+# Note the base's filler cells, then take them out to give repair room
+set base_fillers [note_fillers $block]
 remove_fillers
 
 # Mark everything outside the interface paths dont_touch for repair
@@ -221,9 +222,14 @@ foreach net $held_nets {
 }
 
 # Fill the rows again
+# The base's fillers go back wherever no cell of the ECO stands, and only the gaps left beside
+# the ECO's cells get new ones. Refilling every row instead would shift the fillers of each row
+# that the ECO touches and change thousands of them.
+set kept [restore_fillers $block $base_fillers]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+set fillers [llength [lsearch -all -inline [lmap inst [$block getInsts] {[$inst getMaster] getType}] CORE_SPACER]]
 
 # Count the changes against the base
 set counts [dict create added 0 resized 0 moved 0]
@@ -246,6 +252,8 @@ if {$drc_lines == 0 && [string trim $drc_report] ne ""} {
 }
 puts [format "eco: %d added, %d resized, %d moved (filler cells aside), %d nets routed again, %d router violations, %d antenna violations" \
     [dict get $counts added] [dict get $counts resized] [dict get $counts moved] [llength $rerouted] $drc_lines $antenna_violations]
+puts [format "eco: %d filler cells added, %d removed" \
+    [expr {$fillers - $kept}] [expr {[dict size $base_fillers] - $kept}]]
 
 write_db $stage_out/$design.odb
 write_def $stage_out/$design.def

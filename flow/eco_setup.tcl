@@ -139,3 +139,52 @@ proc remove_changed_wires {block notes pins} {
   puts "eco: [dict size $nets] nets to route again, $removed of them had wires"
   return [dict keys $nets]
 }
+
+# Note every filler cell's master, place and orientation by name
+proc note_fillers {block} {
+  set fillers [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      dict set fillers [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $fillers
+}
+
+# Place again, under its own name, every noted filler that no cell now overlaps
+proc restore_fillers {block fillers} {
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y [[$inst getMaster] getHeight]} {
+      dict lappend spans $y [list [$box xMin] [$box xMax]]
+      if {[[$inst getMaster] getType] ne "BLOCK"} break
+    }
+  }
+  dict for {y list} $spans {
+    dict set spans $y [lsort -integer -index 0 $list]
+  }
+  set restored 0
+  dict for {name note} $fillers {
+    lassign $note master x y orient
+    set x1 [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $spans $y]} {
+      foreach span [dict get $spans $y] {
+        lassign $span left right
+        if {$left >= $x1} break
+        if {$right > $x} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  return $restored
+}

@@ -53,19 +53,19 @@ foreach {group title} $titles {
   puts [format "check_eco_count: %-14s %6d added, %6d removed, %6d resized, %6d moved" $title \
       $count($group,added) $count($group,removed) $count($group,resized) $count($group,moved)]
   foreach change {added removed resized moved} {
-    if {$count($group,$change) && $group ne "filler"} {
+    if {$count($group,$change)} {
       puts "check_eco_count: $title $change[examples [lsort $names($group,$change)]]"
     }
   }
 }
 
-# Hold the changed logic cells and diodes to the limit
+# Hold every changed instance to the limit, filler cells included
 set limit 1500
 set changed 0
-foreach group {logic diode} {
+foreach group {logic diode filler} {
   incr changed [expr {$count($group,added) + $count($group,resized) + $count($group,moved)}]
 }
 verdict [expr {$changed <= $limit}] changed_instances \
-    "$changed added, resized or moved against at most $limit (logic cells and antenna diodes, filler cells not counted)"
+    "$changed added, resized or moved against at most $limit (logic cells, antenna diodes and filler cells)"
 
 finish

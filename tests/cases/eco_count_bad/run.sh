@@ -20,14 +20,14 @@ plant_and_check() {
 }
 
 echo "check-eco-count-bad: 1500 changes are at the limit"
-plant_and_check limit 500 500 500 200
+plant_and_check limit 500 400 400 200
 if [ $status -ne 0 ] || ! grep -q '^check_eco_count: pass changed_instances: 1500 added' "$folder/limit.log"; then
     echo "check-eco-count-bad: the check failed 1500 changes (exit $status)"
     exit 1
 fi
 
 echo "check-eco-count-bad: 1501 changes are one over it"
-plant_and_check over 500 500 501 200
+plant_and_check over 500 400 401 200
 if [ $status -eq 0 ] || ! grep -q '^check_eco_count: FAIL changed_instances: 1501 added' "$folder/over.log"; then
     echo "check-eco-count-bad: the check passed 1501 changes (exit $status)"
     exit 1
