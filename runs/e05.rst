@@ -9,8 +9,7 @@ fillers added, 4,450 removed and 111 resized for 231 changed logic cells::
     check_eco_count: filler cells     4521 added,   4450 removed,    111 resized,      0 moved
 
 Fillers are instances, and the requirements' limit of 1,500 instances added,
-resized or moved names no exception for them. Round e05 (commit of this
-record) notes the base's fillers before removing them, puts back under its
+resized or moved names no exception for them. Round e05 (commit 90d6dbb) notes the base's fillers before removing them, puts back under its
 own name every one that no cell of the ECO overlaps, and lets the filler
 placement fill only the gaps beside the ECO's cells. ``check-eco-count`` now
 counts fillers into the 1,500, and its bad input was moved to 1,500 and 1,501

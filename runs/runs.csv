@@ -11,3 +11,8 @@ g01,2026-12-25,4084028,signoff,1.072,0.00,0.048,8 tracks on 8 edges (0.0% of die
 g02,2026-12-25,67659ae,signoff,1.072,0.00,0.048,0 (tightest 97%),0,523474,55.01
 a01,2026-12-25,d8bdeb9,final,1.272,0.00,0.050,0 (tightest 94%),0,513778,56.11
 g03,2026-12-25,347c7bf,signoff,1.227,0.00,0.054,0 (tightest 96%),0,515990,56.19
+e01,2026-12-25,d864332,eco,1.073,0.00,0.050,none reported (incremental global route),0,523540,56.43
+e02,2026-12-25,364d9a0,eco,1.073,0.00,0.048,none reported (incremental global route),0,524390,56.46
+e03,2026-12-25,bae63df,eco,1.073,0.00,0.050,none reported (incremental global route),0,524730,56.47
+e04,2026-12-25,b272905,eco,1.234,0.00,0.056,none reported (incremental global route),0,517187,56.23
+e05,2026-12-25,90d6dbb,eco,1.234,0.00,0.056,none reported (incremental global route),0,517190,56.23
