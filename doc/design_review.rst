@@ -176,3 +176,121 @@ Second reading
      - BIST entry aborts the period: the count and a pending END are cleared,
        IRQ_STATUS.abort is set, and the estimator waits for START.
      - ``bist`` (entry in mid-period and in mid-report)
+
+Findings of the ECO plan's review
+---------------------------------
+
+The ECO plan (:doc:`eco`) was given, with the requirements and nothing else,
+to a reader who had no part in it, with the task of breaking it by concrete
+cases. The cases E1 to E12 follow. Their figures are the reader's own
+estimates from the kit's Liberty and LEF, not timer results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Fillers are left out of the 1,500 instances, and a refill from scratch
+       shifts every filler east of a new cell. One stage of 66 repeaters would
+       change 1,250 to 3,000 fillers.
+     - high
+     - The base's fillers go back under their own names wherever no ECO cell
+       stands, and only the gaps beside new cells are filled. Fillers count
+       into the 1,500 in the project's check.
+     - ``make check-eco-count`` (726 of 1,500 in round e05) and its bad input
+       of 1,500 and 1,501 changes
+   * - E2
+     - The plan writes no LEF or Liberty for the ECO revision, so the chip
+       would place it with the base's pins and time it with the base's arcs.
+     - high
+     - ``make handoff`` builds every view of both revisions from one set of
+       rules, and the ECO's views carry its own pins, SPEF and constraints.
+     - ``make check-handoff`` and ``make check-port-models`` on both
+       revisions
+   * - E3
+     - Every base instance is locked before the est port buffers are moved,
+       so they are either not moved or not legalized, and they may land on
+       fillers.
+     - medium
+     - Fillers are removed first. Only the cells outside the interface paths
+       are held, and the new, resized and moved cells are legalized with all
+       other cells locked.
+     - ``check_placement`` in the script, sign-off's placement check
+   * - E4
+     - Locking keeps a cell's place, not its size, so setup repair could
+       upsize an egress flop to drive the long net.
+     - medium
+     - Every instance and net outside the interface paths, the flops and the
+       clock tree included, is dont_touch during repair.
+     - ``make check-eco-freeze`` and sign-off's frozen check (clock_tree,
+       logic)
+   * - E5
+     - The plan gives only maximum delays. With one clock latency for both
+       corners, hold at the fast corner would be misjudged, and a budget
+       without -min would set the minimum to the maximum.
+     - medium
+     - The ECO's constraints keep the base's -min 0 on every port, and the
+       budgets count from each corner's own mean clock arrival, which the
+       timer takes in a session of that corner.
+     - sign-off's slack and sdc checks at every corner (est outputs hold
+       +0.495 ns and error ingress hold +0.100 ns at the fast corner, e04)
+   * - E6
+     - Rows, grid and the wires of untouched nets are in the freeze, but no
+       check covers them, and the router may move neighbouring wires.
+     - medium
+     - Sign-off's frozen check keeps the outline, and its grid check the
+       supply network. The router's moves of untouched wires are measured
+       (sign-off's nets_rerouted) and listed in each round's record.
+     - sign-off's frozen, grid and clocks checks; rounds e03 to e05
+   * - E7
+     - Equivalence with scan_en held at 0 passes a restitched chain or a
+       rebuilt scan_en tree, and the scan and four-state simulations are not
+       planned for the ECO.
+     - medium
+     - Sign-off's frozen logic check compares the whole netlist with the
+       base's, scan included. The scan shift and four-state simulations run
+       on the ECO's netlist in ``make signoff``.
+     - ``make scan-shift-eco``, ``make four-state-eco``, sign-off's frozen
+       check
+   * - E8
+     - The budget room of 3.88 ns ignores OCV and skew, and long est wires
+       into small receivers can break the antenna rule.
+     - low
+     - Repeaters every 600 um at most, derived from extracted capacitance,
+       and antenna repair in up to three rounds after routing.
+     - sign-off's slack and antenna checks (est outputs +1.256 ns at the
+       slow corner, no antenna violation, e04)
+   * - E9
+     - ``check-eco-count`` and the pin check repeat what sign-off's frozen
+       check and goal measure.
+     - medium
+     - Not changed. The count counts fillers, which sign-off's figures leave
+       out, and the pin check holds the bus's order and east end, which
+       sign-off does not. Neither tests the sign-off command.
+     - the checks' bad inputs
+   * - E10
+     - The bit order is read from the precoder's port list, which could be
+       edited with the pending floorplan change.
+     - low
+     - The pin check compares the order with the base's pins as well as the
+       list, so a changed list fails it.
+     - ``make check-eco-pins`` (item bus_order)
+   * - E11
+     - The plan names the bracketed budgets for both modes, though shift
+       keeps the base's constraints.
+     - low
+     - The plan states that shift uses the base's constraints and that
+       sign-off times both modes.
+     - sign-off's slack check in shift mode
+   * - E12
+     - Round records, the equivalence result, the ECO's targets, README rows
+       and integration notes are not planned.
+     - low
+     - Each is a deliverable of the ECO's sign-off and release.
+     - ``runs/e01.rst`` to ``runs/e05.rst``, ``tools/logs/eco_equiv.txt``,
+       ``signoff/vce_eco.toml``

@@ -25,7 +25,7 @@ proc pin_shapes {block} {
 
 set base_shapes [pin_shapes $base]
 set eco_shapes [pin_shapes $eco]
-set bus [port_list flow/neighbors/precoder.txt]
+set bus [port_list [expr {[info exists ::env(PORT_LIST)] ? $::env(PORT_LIST) : "flow/neighbors/precoder.txt"}]]
 
 # Check that no pin was added or removed
 set base_names [lsort [dict keys $base_shapes]]
@@ -105,6 +105,16 @@ for {set index 0} {$index < [llength $bus]} {incr index} {
 }
 verdict [expr {$first_difference < 0}] bus_order [expr {$first_difference < 0 ? "[llength $bus] pins west to east in the precoder's order" : \
     "position $first_difference from the west holds [lindex $order $first_difference], expected [lindex $bus $first_difference]"}]
+
+# Check that the base placed the bus in the same order, so that an edited port list fails
+set base_by_x [lsort -integer -index 1 [lmap name $bus {
+  lassign [lindex [dict get $base_shapes $name] 0] layer x0 y0 x1 y1
+  list $name [expr {($x0 + $x1) / 2}]
+}]]
+set base_order [lmap entry $base_by_x {lindex $entry 0}]
+verdict [expr {$base_order eq $bus}] base_order [expr {$base_order eq $bus ? \
+    "the base's bus pins run west to east in the port list's order" : \
+    "the base's bus pins run in another order than the port list"}]
 
 # Check that the bus fills consecutive slots of the base's grid
 set gaps {}

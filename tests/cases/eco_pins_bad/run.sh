@@ -8,7 +8,7 @@ mkdir -p "$folder"
 
 # Run the check on one layout and list the items that failed
 run_check() {
-    ECO_BASE_DEF=$base_def ECO_DEF=$1 openroad -exit -no_splash -no_init scripts/check_eco_pins.tcl > "$2" 2>&1
+    PORT_LIST=${PORT_LIST:-flow/neighbors/precoder.txt} ECO_BASE_DEF=$base_def ECO_DEF=$1 openroad -exit -no_splash -no_init scripts/check_eco_pins.tcl > "$2" 2>&1
     status=$?
     failed=$(sed -n 's/^check_eco_pins: FAIL \([^:]*\):.*/\1/p' "$2" | sort | tr '\n' ' ')
 }
@@ -43,4 +43,16 @@ while read -r fault expected; do
         echo "check-eco-pins-bad: $fault: failed $expected as expected (exit $status)"
     fi
 done < "$case_dir/expected.txt"
+
+# Edit the port list and expect both order items to fail on the good layout
+awk 'NR == 1 {first = $0; next} NR == 2 {print; print first; next} {print}' flow/neighbors/precoder.txt \
+    > "$folder/edited_precoder.txt"
+PORT_LIST=$folder/edited_precoder.txt run_check "$folder/good.def" "$folder/edited_list.log"
+grep '^check_eco_pins: FAIL' "$folder/edited_list.log"
+if [ $status -eq 0 ] || [ "$failed" != "base_order bus_order " ]; then
+    echo "check-eco-pins-bad: edited_list: expected base_order and bus_order to fail, got '${failed}' (exit $status)"
+    result=1
+else
+    echo "check-eco-pins-bad: edited_list: failed base_order and bus_order as expected (exit $status)"
+fi
 exit $result
