@@ -16,3 +16,21 @@ vce,setup_slack_ns,1.22671
 vce,synth_cells,21202
 vce,timed_endpoints,22160
 vce,wire_length_um,2.47439e+06
+vce_eco,beat_lane_cycles,32
+vce_eco,bench_beat_cycles,16
+vce_eco,bench_lanes,2
+vce_eco,bench_pass_cycles,8192
+vce_eco,cell_area_um2,517187
+vce_eco,core_area_um2,3.05554e+06
+vce_eco,die_area_um2,3.11694e+06
+vce_eco,eco_changed_cells,231
+vce_eco,excepted_endpoints,4104
+vce_eco,exceptions,16
+vce_eco,hold_slack_ns,0.056012
+vce_eco,max_delays_ns,18.333
+vce_eco,period_ns,8.333
+vce_eco,power_mw,70.0957
+vce_eco,setup_slack_ns,1.23415
+vce_eco,synth_cells,21202
+vce_eco,timed_endpoints,22160
+vce_eco,wire_length_um,2.56797e+06
