@@ -219,7 +219,7 @@ scan-shift-eco four-state-eco: %-eco: $(ECO_FINAL)/$(DESIGN).odb
 	$(MAKE) --no-print-directory $* NETLIST=$(ECO_FINAL)/$(DESIGN).v SIM_OUT=$(ECO_BUILD)/sim/final
 
 # Pictures
-pictures: doc/layout_placed.png doc/layout_routed.png
+pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png
 
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_WIRES=false \
@@ -227,6 +227,10 @@ doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb
 
 doc/layout_routed.png: $(BUILD)/final/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_WIRES=true PICTURE_SUPPLY=false \
+	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
+
+doc/layout_eco.png: $(ECO_FINAL)/$(DESIGN).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL)/$(DESIGN).def PICTURE_WIRES=true PICTURE_SUPPLY=false \
 	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
 
 # Integration checks
