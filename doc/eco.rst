@@ -155,11 +155,13 @@ against the 4.2 ns budget at the slow corner.
 Result
 ------
 
-Round e04 ran the script of commit b272905 on the base's final database in
-``build/vce/final``, whose DEF run g03 found byte for byte equal to its
-signed-off build of commit 347c7bf. The sign-off command timed the ECO layout
-in both modes at all three corners, and the table gives its worst path of
-each port group in func mode.
+The release run g04 (``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit 58973e8) rebuilt the base, ran the ECO on it as round e05
+did, and signed off both revisions. The sign-off command gave SIGNOFF PASS on
+``signoff/vce_eco.toml`` with the release bars, 31 checks passed, and timed the
+ECO layout in both modes at all three corners. The table gives the worst path
+of each port group in func mode, from round e04, whose logic and wires e05
+and g04 keep unchanged.
 
 =====================================  ===========  ==========  ==========
 Port group                             Budget (ns)  Slow (ns)   Fast (ns)
@@ -172,21 +174,28 @@ Error ingress inputs, hold             0 in         +0.350      +0.100
 est outputs, hold                      0 out        +1.498      +0.495
 =====================================  ===========  ==========  ==========
 
-The worst path of the layout is a recovery check of the base
-(u_core_reset.second to u_normalizer.est_data[6], +1.234 ns at the slow
-corner, and +1.630 ns from rst_core_n in shift mode), and the worst hold path
-is the base's ahb_wdata[0] input (+0.056 ns at the fast corner). The script
-added 165 repeaters and moved the 66 est port buffers, 231 instances in all,
-routed 307 nets again and left no router violation, and the equivalence tool
-proved the netlist equal to the RTL (``tools/logs/eco_equiv.txt``). Every
-sign-off check of the run above passed, and so did ``make check-eco-pins``,
-``check-eco-freeze``, ``check-eco-count`` and ``check-eco-clock-latency``
-(clk_core insertion 1.066 to 1.774 ns at the slow corner). DRC, LVS, the IR
-drop, the gate-level simulations and the hand-off views were not run on this
-layout.
+In g04 the worst checks of the ECO layout are the recovery of
+u_normalizer.est_data[6] from u_core_reset.second (+1.234 ns at the slow
+corner), the est_ready setup path to u_normalizer.last_sent (+1.299 ns) and
+the est_data[37] output (+1.256 ns). The worst hold is the base's ahb_wdata[0]
+input (+0.056 ns at the fast corner), and shift mode has +1.630 ns. The
+equivalence tool proved the ECO's netlist equal to the RTL
+(``tools/logs/eco_equiv.txt``), sign-off's frozen check passed with 165 cells
+added, 66 moved and 348 nets rerouted, and ``make check-eco-pins``,
+``check-eco-freeze``, ``check-eco-count`` (726 of 1,500, fillers included)
+and ``check-eco-clock-latency`` (clk_core insertion 1.066 to 1.774 ns at the
+slow corner) passed. DRC found no marker, LVS matched, and the static drop
+was 0.061% on VSS.
 
-The script was developed in rounds e01 to e03 on a copy of run g02's layout,
-where round e03 passed the same checks with 241 changed instances.
+The script was developed in rounds e01 to e03 on a copy of run g02's layout.
+Round e04 ran it on the base of run g03, and round e05 kept the base's filler
+cells in place.
+
+.. image:: layout_eco.png
+   :width: 100%
+
+The routed ECO layout of round e05. The estimate bus now ends the north edge
+at its east end, at the top right.
 
 Instance budget
 ---------------

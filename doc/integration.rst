@@ -95,16 +95,17 @@ the mean clock arrival (``-reference_pin``), and only the netlist has that
 pin. When you time the model, count each budget from the clock edge at the
 block's clock pin plus the mean arrival of that clock at the block's flops:
 
-=========  ==============  ==============
-Corner     clk_core (ns)   hclk (ns)
-=========  ==============  ==============
-slow       1.549           0.943
-typical    0.976           0.604
-fast       0.646           0.415
-=========  ==============  ==============
+=========  ==============  ==============  ==============  ==============
+Corner     Base clk_core   Base hclk       ECO clk_core    ECO hclk
+           (ns)            (ns)            (ns)            (ns)
+=========  ==============  ==============  ==============  ==============
+slow       1.603           1.012           1.605           1.021
+typical    1.009           0.647           1.010           0.653
+fast       0.666           0.439           0.666           0.443
+=========  ==============  ==============  ==============  ==============
 
 These means are read without derates on the netlist and each corner's SPEF
-by ``make check-port-models`` on the base's final database of commit feee007.
+by ``make check-port-models`` in the release run g04 (commit 58973e8).
 
 ``make check-handoff`` reads the three models as the corners of one OpenSTA
 session and times them with a 20 fF load. It fails if a pin is missing, if a
@@ -114,20 +115,22 @@ to typical to fast, which is what a model written with several corners loaded
 would show. The figures count from the clock pin and are a sanity check of
 the views, not a limit:
 
-==============  ========  ========  ========
-Port            Slow      Typical   Fast
-                (ns)      (ns)      (ns)
-==============  ========  ========  ========
-est_data[0]     2.133     1.327     0.873
-est_data[47]    2.199     1.365     0.896
-est_tag[15]     2.218     1.376     0.903
-est_valid       2.163     1.348     0.888
-err_ready       2.715     1.656     1.057
-ahb_readyout    1.659     1.043     0.693
-==============  ========  ========  ========
+==============  ===================  ===================  ===================
+Port            Slow, base / ECO     Typical, base / ECO  Fast, base / ECO
+                (ns)                 (ns)                 (ns)
+==============  ===================  ===================  ===================
+est_data[0]     2.221 / 3.872        1.377 / 2.324        0.895 / 1.445
+est_data[47]    2.280 / 3.373        1.411 / 2.043        0.915 / 1.284
+est_tag[15]     2.286 / 3.620        1.415 / 2.182        0.920 / 1.366
+est_valid       2.176 / 3.458        1.355 / 2.087        0.885 / 1.310
+err_ready       2.905 / 2.914        1.773 / 1.778        1.127 / 1.130
+ahb_readyout    1.751 / 1.835        1.099 / 1.145        0.726 / 0.753
+==============  ===================  ===================  ===================
 
-These figures come from ``make check-handoff`` on the base's final database of
-commit feee007.
+These figures come from ``make check-handoff`` in the release run g04. The
+ECO revision's est outputs are 1.1 to 1.7 ns later at the slow corner,
+because they cross the block to the east end through two or three
+repeaters, and the ECO budget of 4.2 ns allows for that.
 
 Model accuracy
 ~~~~~~~~~~~~~~
@@ -160,50 +163,26 @@ interface, and writes every compared path to
 ``build/handoff_checks/port_models_base/comparison.tsv`` (``port_models_eco``
 for the ECO revision).
 
-The largest difference between the two slacks, on the base revision:
+The largest difference between the two slacks, in the release run g04:
 
-=====================  =====  =========  ===========  =========
-Interface              Ports  Slow (ps)  Typical      Fast (ps)
-                                         (ps)
-=====================  =====  =========  ===========  =========
-Error ingress          145    3.2        2.4          1.8
-Estimate egress        66     3.7        2.7          2.1
-AHB-Lite and hresetn   96     1.9        1.2          0.9
-BIST                   97     43.4       36.4         26.9
-Scan, shift mode       16     40.7       34.1         24.9
-=====================  =====  =========  ===========  =========
+=====================  =====  ===================  ===================  ===================
+Interface              Ports  Slow, base / ECO     Typical, base / ECO  Fast, base / ECO
+                              (ps)                 (ps)                 (ps)
+=====================  =====  ===================  ===================  ===================
+Error ingress          145    2.4 / 2.5            1.7 / 1.7            1.2 / 1.2
+Estimate egress        66     3.0 / 2.9            2.0 / 2.0            1.6 / 1.6
+AHB-Lite and hresetn   96     2.3 / 2.2            1.8 / 1.4            1.9 / 1.1
+BIST                   97     2.9 / 2.9            4.0 / 4.0            2.3 / 2.3
+Scan, shift mode       16     2.7 / 2.7            2.0 / 2.0            1.5 / 1.5
+=====================  =====  ===================  ===================  ===================
 
-These figures come from ``make check-port-models-base`` on the base's final
-database of commit feee007. The check fails on five ports, so it fails on the
-base revision:
-
-============  ===========  ===========  =========  ===========  =========
-Port          Wire to      Model pin    Slow (ps)  Typical      Fast (ps)
-              first        capacitance             (ps)
-              buffer (um)  (fF, slow)
-============  ===========  ===========  =========  ===========  =========
-bist_sel[1]   1,506        199          43.4       36.4         26.9
-scan_in[1]    1,079        163          22.6       18.9         15.4
-scan_in[2]    1,127        193          23.1       19.9         16.2
-scan_in[3]    1,561        176          28.8       23.3         19.1
-scan_in[7]    1,351        240          40.7       34.1         24.9
-============  ===========  ===========  =========  ===========  =========
-
-These west-edge inputs reach their first buffer over more than a millimetre
-of wire, and the model gives that wire as one lumped pin capacitance. Your
-driver then sees the whole capacitance, while in flat timing the wire's
-resistance shields part of it, so the model brings the input later than the
-layout does. On these ports the model is pessimistic for setup and optimistic
-for hold by the figures above. Time the hold of these ports on the netlist with
-the SPEF of each corner, or keep the difference as extra hold margin on them.
-scan_in[4] to scan_in[6], bist_en and bist_ren reach their first buffer over
-0.7 to 1.1 mm and differ by 10 to 19 ps at the slow corner, within the
-tolerance.
-
-The ECO revision's database is not built yet, so neither check has run on the
-ECO revision's own views. The rules and both checks were run with a copy of
-the base's final database in the ECO revision's place, and gave the base's
-figures.
+Every path of both revisions is within the tolerance. On the layout of run
+g02, five west-edge inputs (bist_sel[1], scan_in[1] to scan_in[3] and
+scan_in[7]) missed it by up to 43 ps, because their port buffers stood over a
+millimetre from the pin, and the model gives that wire as one lumped pin
+capacitance. Since run a01 the placer's own repairs are kept out of the
+netlist, every port buffer of a signal port stands within 100 um of its pin,
+and the difference fell to the figures above.
 
 Constraints
 ~~~~~~~~~~~
@@ -309,10 +288,25 @@ scan and BIST ports are on the west edge in Metal3, and the south and east
 edges have no pins. :doc:`floorplan` (Pins) gives the slots and coordinates,
 and ``flow/neighbors/`` holds the port lists.
 
-The east end of the north edge, past the AHB-Lite pins, keeps at least 70 pin
-slots free for the ECO, which moves the estimate bus there in the same bit
-order and moves no other pin. Plan the routes to the precoder for both
-positions until the chip floorplan is settled.
+The two revisions differ only in the place of the estimate bus. The ECO
+revision moves its 66 pins to the last 66 slots at the east end of the north
+edge, past the AHB-Lite pins, in the same bit order, on the same layer and
+with the same shape and pitch. Every other pin stays where the base has it,
+and the old slots stay empty.
+
+=========  =====================  ==========  ==========================
+Revision   Estimate bus           Slots       x range of centres (um)
+=========  =====================  ==========  ==========================
+Base       est_data[0] to         0 to 65     806.64 to 993.84
+           est_ready
+ECO        est_data[0] to         516 to 581  2,292.72 to 2,479.92
+           est_ready
+=========  =====================  ==========  ==========================
+
+In both, est_data[0] is the westmost pin of the bus and est_ready the
+eastmost, and every pin centre lies 0.50 um inside the north edge
+(y = 1,250.68 um). The 194 slots between the AHB-Lite pins and the moved bus
+stay free.
 
 Port budgets
 ------------
@@ -322,21 +316,67 @@ counts from the mean clock arrival at the block's flops. An input delay is
 the time that the chip may take after that clock edge to bring an input to
 its pin, and an output delay is the time that the chip needs after the pin
 before its own clock edge. The budgets assume an sg13g2_buf_4 driving every
-input and 20 fF on every output. The ECO revision has wider budgets for the
-error ingress and the estimate egress, also given there.
+input and 20 fF on every output. The revisions differ only on the error
+ingress and the estimate egress:
+
+=======================================  =========  ==========  ==========
+Ports                                    Kind       Base (ns)   ECO (ns)
+=======================================  =========  ==========  ==========
+err_data, err_victim, err_tone,          input      0 to 3.0    0 to 3.75
+err_sym, err_scale, err_last, err_valid
+err_ready                                output     0 to 3.4    0 to 4.2
+est_data, est_tag, est_valid             output     0 to 3.4    0 to 4.2
+est_ready                                input      0 to 3.0    0 to 3.75
+=======================================  =========  ==========  ==========
+
+ECO revision
+------------
+
+The ECO revision is the base's signed-off layout with the estimate bus moved
+and the wider budgets met, made by ``make eco`` (:doc:`eco`). It is equivalent
+to the frozen RTL, and every clock buffer, clock gate, flip-flop and SRAM
+keeps its cell and place. Against the base it changes:
+
+=================================  ===========================================
+Item                               Change
+=================================  ===========================================
+Pins                               the 66 pins of the estimate bus, as above
+Logic cells                        165 sg13g2_buf_1 repeaters added, 155 on the
+                                   est nets and 10 on long err_data nets, and
+                                   the 66 est port buffers moved to the new
+                                   pins
+Filler cells                       367 added and 128 replaced around the new
+                                   cells, 152 removed
+Nets                               307 routed again by the ECO, and the wires
+                                   of 41 more shifted by the router to make way
+Clock tree, flip-flops, SRAMs      none
+Supply grid, outline, other pins   none
+=================================  ===========================================
+
+The ECO's changes count 726 instances against the limit of 1,500, fillers
+included. Use the ECO revision's own views, which carry the moved pins, the
+est nets' repeaters and its constraints.
 
 Sign-off status
 ---------------
 
-The base revision is signed off. ``make signoff`` on a clean checkout gave
-SIGNOFF PASS on every check of the sign-off command, and the project's own
-checks passed (run g02). ``signoff/pending`` lists one item of the project's
-own, the locked cell limit: it is described as a ceiling of twice the planned
-31,000 cells, while sign-off reads it as the planned size.
+Both revisions are signed off. The release run g04 was ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit 58973e8. It rebuilt
+both revisions from the RTL, the ECO on the base that it had just built, and
+the sign-off command gave SIGNOFF PASS with the release bars on both
+configurations (30 checks passed for vce, 31 for vce_eco). Every project check
+of both revisions passed, and so did every bad input of the checks.
+``signoff/pending`` is empty.
 
-These parts are not yet measured as the chip will see them:
+These parts are not measured as the chip will see them:
 
 - The static IR drop is read with the chip's feed points modelled as a VDD
-  and VSS pair of TopMetal2 straps every 151.2 um. Run g02 read 0.044% on VDD
-  and 0.039% on VSS at the workload's activity (70.2 mW). Your own straps
-  decide the real figure.
+  and VSS pair of TopMetal2 straps every 151.2 um. Run g04 read 0.042% on VDD
+  and 0.061% on VSS at the workload's activity (70.0 mW for the base and
+  70.1 mW for the ECO revision). Your own straps decide the real figure.
+- The SRAMs are black boxes to DRC and LVS, and the DRC deck did not check
+  density.
+- The scan_en tree is timed only by the flow, since sign-off holds scan_en
+  constant in both modes.
+- The ECO revision's est outputs are timed against a 20 fF load at the new
+  pins. The routes from there to the precoder are the chip's.

@@ -16,3 +16,5 @@ e02,2026-12-25,364d9a0,eco,1.073,0.00,0.048,none reported (incremental global ro
 e03,2026-12-25,bae63df,eco,1.073,0.00,0.050,none reported (incremental global route),0,524730,56.47
 e04,2026-12-25,b272905,eco,1.234,0.00,0.056,none reported (incremental global route),0,517187,56.23
 e05,2026-12-25,90d6dbb,eco,1.234,0.00,0.056,none reported (incremental global route),0,517190,56.23
+g04,2026-12-25,58973e8,signoff,1.227,0.00,0.054,0 (tightest 96%),0,515990,56.19
+g04-eco,2026-12-25,58973e8,signoff,1.234,0.00,0.056,none reported (incremental global route),0,517187,56.23
