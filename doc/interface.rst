@@ -108,8 +108,9 @@ The north-edge pins follow the port lists of the three neighbors above the
 block, west to east: the precoder's estimate input, the error collector's
 output and the fabric's AHB-Lite slave port. The lists are kept as data in
 ``flow/neighbors/``, one port or bus bit a line in the neighbor's order, and
-``flow/pins.tcl`` places the pins from them. At least 70 free pin slots are left
-at the east end of the north edge for the ECO.
+``flow/pins.tcl`` places the pins from them. In the ECO revision the estimate
+bus takes the last 66 slots at the east end of the north edge instead, in the
+same order, and no other pin moves (:doc:`eco`).
 
 Port timing
 ~~~~~~~~~~~
