@@ -69,7 +69,7 @@ was 4.0 ps (BIST, typical corner) on both revisions.
 
 The base's 1,149 hold buffers were followed from each buffer through the
 chain to its load, on the final DEF of the same layout in the working build:
-714 end on SRAM inputs (444 on A_DIN, 80 on A_ADDR, 189 on the BIST inputs),
+714 end on SRAM inputs (444 on A_DIN, 80 on A_ADDR, 190 on the BIST inputs),
 181 on flop D and SCD pins, and 254 behind other gates and buffers.
 
 Not checked
