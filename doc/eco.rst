@@ -62,6 +62,10 @@ x = 890 to 1,040 um and y = 1,100 to 1,220 um. The moved pins are 1,250 to
 reaches the normalizer's handshake gate over the same distance. The error
 ingress pins do not move, and only the tighter budgets act on them.
 
+The ECO changes no RTL and no test, so it has no patch to apply, and the
+project has no ``eco/`` folder of patches. The script and its constraints are
+the whole ECO.
+
 Method
 ------
 
