@@ -366,7 +366,7 @@ both revisions from the RTL, the ECO on the base that it had just built, and
 the sign-off command gave SIGNOFF PASS with the release bars on both
 configurations (30 checks passed for vce, 31 for vce_eco). Every project check
 of both revisions passed, and so did every bad input of the checks.
-``signoff/pending`` is empty.
+``tb/pending`` (the list of open items, now kept beside the locked testbench) is empty.
 
 These parts are not measured as the chip will see them:
 
