@@ -1,0 +1,197 @@
+VCE 150 MHz speed grade
+=======================
+
+The 150 MHz grade (configuration ``vce_150``) is a layout of the frozen RTL
+with clk_core at 6.667 ns at the slow corner (1.08 V, 125 C, 5% OCV). It keeps
+the base revision's outline (2,491.20 x 1,251.18 um), every pin in its base
+place, the supply feeds, hclk at 50 MHz, scan shift at 25 MHz, the port budgets
+in ns and the layers. The 120 MHz base and ECO revisions stay as released, and
+the ECO revision has no 150 MHz variant.
+
+You build the grade with ``make GRADE=150`` and any stage target. It runs the
+same flow scripts as the base, in ``build/vce_150``, with these differences:
+
+==============================  ==========================  =========================================
+Setting                         120 MHz base                150 MHz grade
+==============================  ==========================  =========================================
+Functional constraints          ``vce_func.sdc``            ``vce_150_func.sdc`` (period 6.667 ns)
+Shift constraints               ``vce_shift.sdc``           the same file
+Synthesis constraints           the functional ones         also ``vce_150_synth.sdc`` (SRAM lead)
+Outline                         from 54% utilization        the base's core, 2,472.00 x 1,236.06 um
+SRAM clock lead, slow corner    0.5 ns                      0.9 ns
+Core reset distribution         buffered by repair          a built tree, fanout 8
+Design file for the bench       ``design.json``             ``design_150.json`` (period 6.667 ns)
+==============================  ==========================  =========================================
+
+The flow settings of the grade are in ``flow/grade_150.tcl``, which the flow
+reads after its own settings. The rest of this document derives them.
+
+The released base at 6.667 ns
+-----------------------------
+
+The plan starts from the release 1.0 base layout timed at the new period. Run
+f00 read its final database and the SPEF of each RC corner with the grade's
+functional constraints, one corner at a time (``make grade-plan-timing``,
+``runs/f00.rst``). Setup fails on 566 endpoints, worst -0.439 ns and total
+-77.8 ns, at the slow corner. Hold passes at the fast corner (+0.056 ns).
+
+=====================================================  =========  ==========  ==================
+Class (slow corner, setup)                             Failing    Worst (ns)  Below +0.5 ns
+=====================================================  =========  ==========  ==================
+Normalizer products (``product_high``, ``product_low``)  22         -0.439      45
+Core reset recovery (``u_core_reset.second``)          9          -0.374      18
+Pair 3 read-out data (``u_sequencer.pair_select``)     1          -0.301      16
+SRAM data inputs (A_DIN)                               22         -0.217      372
+SRAM reads (A_DOUT to ``read_data``), eight banks      512        -0.186      512
+Normalizer ``est_data``, ``scaled``; ``u_regs``        0          +0.121      21
+BIST read data outputs (``bist_dout``)                 0          +0.323      2
+=====================================================  =========  ==========  ==================
+
+The classes have four causes: the SRAM's access time against the new period,
+logic that was synthesized and repaired for 8.333 ns, the core reset's
+distribution, and one long select wire. Each is taken in turn below.
+
+SRAM reads
+----------
+
+The SRAM's clock-to-output is 6.445 ns at the slow corner, 97% of the period
+(6.767 ns with the 5% derate). The read data goes straight from A_DOUT to the
+bank's ``read_data`` registers, so the only lever is the clock. Each SRAM is
+already clocked from a tree net that arrives ahead of its bank's registers.
+In the base this lead was asked as 0.5 ns and came out at 0.52 to 0.63 ns at
+the slow corner, but the worst read paths saw only 0.39 ns once the registers'
+own clock gate and branch were counted.
+
+The read check at the slow corner is::
+
+    slack = T + L - 1.05 * t_co - t_setup(flop) - u_setup + CRPR
+          = 6.667 + L - 6.767 - 0.33 - 0.25 + 0.10 = L - 0.58 ns
+
+so the lead must exceed 0.58 ns at every bank. The grade asks for 0.9 ns,
+which leaves about +0.3 ns on the reads. ``scripts/sram_arcs.py`` prints the
+SRAM's arcs from its Liberty (clock slew 0.04 ns, data slew 0.1 ns, A_DOUT
+load 7 fF, the larger of rise and fall):
+
+==========  =============  ===========  ==========
+Pin         Arc            Slow (ns)    Fast (ns)
+==========  =============  ===========  ==========
+A_DOUT      clock to Q     6.445        2.367
+A_DIN/A_BM  setup          -0.753       -0.189
+A_DIN/A_BM  hold           0.977        0.339
+A_ADDR      setup          -0.538       -0.130
+A_ADDR      hold           0.791        0.288
+A_MEN       setup          0.503        0.256
+A_MEN       hold           0.322        0.126
+A_WEN       setup          0.497        0.253
+A_REN       setup          0.174        0.132
+==========  =============  ===========  ==========
+
+The BIST pins (A_BIST_*) have the same arcs as their functional twins.
+
+What the lead costs the SRAM inputs
+-----------------------------------
+
+A longer lead moves every SRAM input's setup check earlier by the same amount.
+From the register's clock, a path into the SRAM has at the slow corner::
+
+    T - L - t_setup(pin) - u_setup = 6.667 - 0.9 - t_setup(pin) - 0.25
+
+which is 6.27 ns for A_DIN and A_BM, 6.06 ns for A_ADDR, 5.25 ns for A_REN and
+4.92 ns for A_MEN and A_WEN, clock-to-Q included. Only A_DIN is long: it is the
+accumulate adder (swap select, negation, a 17-bit add and saturation), 6.8 ns
+in the base including two hold buffers. Synthesis sees ideal clocks, so it
+builds that adder for the full period unless it is told of the lead.
+``constraints/vce_150_synth.sdc`` gives the SRAM clock pins a latency of
+-0.9 ns in synthesis only. In a trial synthesis with it, the A_DIN paths were
+estimated at 6.11 ns against 6.24 ns allowed, for 439 more cells (+0.25% of
+the area). Without it they stood at 7.16 ns. The two files must name the same
+lead.
+
+The lead helps hold at the same inputs. At the fast corner the base's lead was
+0.21 to 0.29 ns, about 0.42 of the slow figure, so 0.9 ns should give about
+0.38 ns, some 0.13 ns more. ``flow/grade_hold.tcl`` took the base's final
+layout, removed the hold buffers' delay from each SRAM input's worst hold path,
+and asked which pins would still miss the flow's hold target (0.15 ns, the
+repair margin plus the extra SRAM uncertainty):
+
+================================  =================  ==================
+SRAM input pins, fast corner      Base lead          Lead 0.13 ns longer
+================================  =================  ==================
+Pins that need padding            1,216 of 1,728     464
+Padding delay needed              126.9 ns           21.9 ns
+Pins by group                     A_DIN 287,         A_BIST_DIN 161,
+                                  A_BIST_DIN 382,    A_BIST_BM 166,
+                                  A_BIST_BM 400,     A_BIST_ADDR 72,
+                                  A_ADDR 72,         A_ADDR 63, A_DIN 2
+                                  A_BIST_ADDR 72
+================================  =================  ==================
+
+The base has 1,149 hold buffers, 714 of them on SRAM inputs. The grade should
+therefore need about a fifth of the SRAM padding, mostly on the BIST data and
+byte mask, which one register drives into all eight SRAMs. The hold buffers
+elsewhere (435 in the base) sit on paths that the period does not change.
+
+Read hold is not at risk: A_DOUT's 2.367 ns at the fast corner dwarfs any lead.
+
+Normalizer products
+-------------------
+
+The products run from ``recip_pair`` through a 16 x 8 multiplier into
+``product_high`` and ``product_low``. In the base they have cells that repair
+never had to upsize at 8.333 ns: an xnor2_1 with a 0.58 ns slew and an inv_1
+with seven loads cost 1 ns together, and a ripple of seven a21o stages ends the
+add. Synthesis at 6.667 ns estimated these paths at +0.10 ns with the lead
+file, and setup repair at 6.667 ns upsizes the weak drivers. No structural
+change is planned.
+
+Core reset recovery
+-------------------
+
+The core reset synchronizer's output gate drives 778 RESET_B pins across the
+die. Design repair buffered that net with 177 cells, and the worst path runs
+through 24 of them, mostly sg13g2_buf_1, for 6.1 ns from the synchronizer to
+``u_normalizer.est_data[6]``. Recovery at 6.667 ns fails by 0.374 ns.
+
+The grade builds the distribution as the base builds its scan_en tree: once
+the chains are stitched, the loads are taken off the net, clustered by
+place in groups of eight, and buffered one level at a time up to a root beside
+the synchronizer's output gate. 778 loads give 98, 13 and 2 buffers and a root,
+five levels with sg13g2_buf_4 at the leaves and sg13g2_buf_8 above. The nets
+and buffers are dont_touch, so repair leaves them alone. At about 0.25 ns a
+level plus wire on the upper levels, the tree should take under 2 ns, against
+a recovery budget of about 6 ns. The same procedure builds both trees, and the
+base's scan_en tree comes out as before.
+
+Pair 3 read-out select
+----------------------
+
+``u_sequencer.pair_select`` drives the read-out selects of all four pairs from
+the sequencer's region in the north band to the south-east channel. The one
+failing path (-0.301 ns) is wire. Setup repair at the new period buffers it;
+no change is planned.
+
+BIST read data
+--------------
+
+The bist_dout outputs have half the period, 3.333 ns, from the mean clock
+arrival. They leave ``u_normalizer.select_data`` through two inverters and the
+output buffer, with +0.323 ns in the base at 6.667 ns. Nothing is planned, and
+each round reports them.
+
+Rounds and targets
+------------------
+
+Each round is judged at placement and global route and recorded as f01, f02
+and so on, in ``runs/`` and ``runs/runs.csv``. Detailed routing starts only
+with no overflow and setup within about 0.1 ns. The grade is done when
+``signoff run signoff/vce_150.toml`` gives SIGNOFF PASS and the project's own
+checks pass on its layout: floorplan with the pins in their base places, scan
+chains, clock insertion delay at each corner, TopMetal2, scan shift and
+four-state simulation, and the port models. A class that still misses after
+three recorded attempts goes into ``tb/pending`` with its best figure and
+cause.
+
+The figures to watch each round are the lead at each bank and corner (the
+clock stage prints them), the worst slack of each class above, the hold
+buffers by origin (``make added-cells``), and utilization in the fixed outline
+(the base placed 27,054 cells at 54.9%).
