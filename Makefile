@@ -8,12 +8,29 @@ include tools/tools.mk
 include tools/sim/sim.mk
 
 DESIGN := vce
-BUILD ?= build/$(DESIGN)
 LANES ?= 2
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FUNC ?= constraints/vce_func.sdc constraints/vce_scan.sdc
 SDC_SHIFT ?= constraints/vce_shift.sdc constraints/vce_scan.sdc
-FLOW := flow/config.tcl flow/setup.tcl flow/scan.tcl
+
+# Speed grade: empty for the 120 MHz base, 150 for the 150 MHz grade (make GRADE=150 ...)
+# A grade has its own build folder, functional constraints and flow settings; the shift mode
+# runs at 25 MHz in both.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD ?= build/$(DESIGN)
+SDC_FUNC ?= constraints/vce_func.sdc constraints/vce_scan.sdc
+SDC_SYNTH ?= $(SDC_FUNC)
+GRADE_SETTINGS :=
+else ifeq ($(GRADE),150)
+BUILD ?= build/$(DESIGN)_150
+SDC_FUNC ?= constraints/vce_150_func.sdc constraints/vce_scan.sdc
+SDC_SYNTH ?= $(SDC_FUNC) constraints/vce_150_synth.sdc
+GRADE_SETTINGS := flow/grade_150.tcl
+else
+$(error GRADE is empty or 150, not $(GRADE))
+endif
+export GRADE_SETTINGS
+FLOW := flow/config.tcl flow/setup.tcl flow/scan.tcl $(GRADE_SETTINGS)
 NEIGHBORS := $(wildcard flow/neighbors/*.txt)
 LAYOUT_FLOW := $(FLOW) $(wildcard $(PNR_HOOKS)/*.tcl)
 
@@ -26,7 +43,7 @@ export PDK_ROOT FLOW_HOME
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo "settings $(2)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 
-.PHONY: all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place \
+.PHONY: grade-plan-timing all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place \
 	check-floorplan check-floorplan-bad check-clock-latency check-clock-latency-bad check-tm2 check-tm2-bad \
 	signoff signoff-quick pictures ci print-tools clean FORCE
 
@@ -34,11 +51,11 @@ all: gds handoff check-floorplan check-clock-latency check-tm2 check-handoff pic
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	@$(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS))
+	@$(call stamp,$(RTL) $(SDC_SYNTH) $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
-	SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) LANES=$(LANES) RTL_FILES="$(RTL)" SYNTH_SDC="$(SDC_FUNC)" \
+	SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) LANES=$(LANES) RTL_FILES="$(RTL)" SYNTH_SDC="$(SDC_SYNTH)" \
 	    $(call synth_run,$(@D)) 2>&1 | tee $(@D)/synth.log
 	scripts/count_cells.py $@ | tee $(@D)/cells.txt
 
@@ -144,6 +161,25 @@ timing: $(BUILD)/place/$(DESIGN).odb
 
 congestion: $(BUILD)/place/$(DESIGN).odb
 	STAGE_DB=$< SDC_FILES="$(SDC_FUNC)" $(call pnr_run,$(BUILD)/place,congestion,flow/congestion.tcl)
+
+# The released base's final layout timed at the 150 MHz grade's period, one corner a run,
+# with the failing endpoints sorted into classes, and its SRAM hold padding against a longer lead
+PLAN_BUILD := build/grade_plan
+SDC_150 := constraints/vce_150_func.sdc constraints/vce_scan.sdc
+
+grade-plan-timing: build/$(DESIGN)/final/$(DESIGN).odb
+	mkdir -p $(PLAN_BUILD)
+	for corner in slow fast; do \
+	    STAGE_STEM=build/$(DESIGN)/final/$(DESIGN) TIMING_CORNER=$$corner TIMING_LABEL=base_at_150 SLACK_BELOW=$$([ $$corner = slow ] && echo 0.5 || echo 0.1) \
+	        SDC_FILES="$(SDC_150)" $(call pnr_run,$(PLAN_BUILD),base_at_150_$$corner,flow/grade_timing.tcl) >/dev/null || exit 1; \
+	    grep '^grade:' $(PLAN_BUILD)/base_at_150_$$corner.log | grep -v 'worst path'; \
+	done
+	for gain in 0 0.13; do \
+	    STAGE_STEM=build/$(DESIGN)/final/$(DESIGN) LEAD_GAIN=$$gain SDC_FILES="constraints/vce_func.sdc constraints/vce_scan.sdc" \
+	        $(call pnr_run,$(PLAN_BUILD),hold_gain_$$gain,flow/grade_hold.tcl) >/dev/null || exit 1; \
+	    grep '^hold:' $(PLAN_BUILD)/hold_gain_$$gain.log; \
+	done
+	$(PYTHON) scripts/sram_arcs.py
 
 added-cells: $(BUILD)/final/$(DESIGN).odb
 	$(PYTHON) scripts/count_added_cells.py --def $(BUILD)/final/$(DESIGN).def --netlist $(BUILD)/synth/$(DESIGN).v \

@@ -35,6 +35,10 @@ foreach inst [$block getInsts] {
 set core_height_raw [expr {sqrt(($cell_area + $macro_area) / ($target_utilization * $aspect_ratio))}]
 set core_height [expr {round($core_height_raw / $row_height) * $row_height}]
 set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+# A grade that keeps the base's outline names its core size instead
+if {[info exists fixed_core_size]} {
+  lassign $fixed_core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: cells %.0f um2 with scan, SRAMs %.0f um2" $cell_area $macro_area]

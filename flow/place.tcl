@@ -24,8 +24,11 @@ set_dont_touch [get_nets scan_en]
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -incremental \
     -keep_resize_below_overflow 0
 
-# Build the scan_en tree on the final places
+# Build the scan_en tree on the final places, and the core reset tree where the grade asks
 build_scan_enable_tree
+if {[info exists reset_tree_fanout]} {
+  build_reset_tree
+}
 global_connect
 adopt_loose_cells
 detailed_placement

@@ -352,26 +352,22 @@ proc split_clusters {items size} {
       [split_clusters [lrange $sorted $lower_count end] $size]]
 }
 
-# Build the scan_en buffer tree by place and keep repair off it
-# The loads are clustered by place, at most eight to a buffer as Liberty's fanout limit asks,
-# and each buffer stands at its cluster's centre. Level by level the buffers are clustered
-# again, and one root buffer beside the port drives the top level. Every net of the tree is
-# and their buffers then set dont_touch, since repair would rebuild it for a functional clock
-# that it never sees.
-proc build_scan_enable_tree {} {
-  global scan_enable_fanout scan_enable_buffers
+# Build a buffer tree by place on a net, and keep repair off it
+# The loads are clustered by place, at most fanout to a buffer (Liberty's fanout limit is
+# eight), and each buffer stands at its cluster's centre. Level by level the buffers are
+# clustered again, and one root buffer at the given place drives the top level. Buffers that
+# synthesis put on the net are taken off first. Every net of the tree and its buffers are then
+# set dont_touch, since repair would rebuild the tree for paths that it times differently.
+proc build_buffer_tree {root_net prefix fanout masters root_x root_y} {
   set block [ord::get_db_block]
-  set scan_en [$block findNet scan_en]
-  set port_box [[lindex [$scan_en getBTerms] 0] getBBox]
-  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set name [$root_net getName]
 
-  # Take the loads off scan_en and the buffers that synthesis put on it
-  $scan_en setDoNotTouch 0
+  # Take the loads off the net and the buffers that synthesis put on it
+  $root_net setDoNotTouch 0
   set items {}
   set old_buffers {}
   set old_nets {}
-  set pending [list $scan_en]
+  set pending [list $root_net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -401,16 +397,16 @@ proc build_scan_enable_tree {} {
     odb::dbNet_destroy $net
   }
   set loads [llength $items]
-  puts "scan: [llength $old_buffers] buffers taken off scan_en, $loads loads"
+  puts "tree: [llength $old_buffers] buffers taken off $name, $loads loads"
 
   # Buffer one level at a time up to the root
   set level 0
   set buffers 0
-  set tree_nets [list $scan_en]
+  set tree_nets [list $root_net]
   while {1} {
-    set clusters [expr {[llength $items] > $scan_enable_fanout ? [split_clusters $items $scan_enable_fanout] : [list $items]}]
+    set clusters [expr {[llength $items] > $fanout ? [split_clusters $items $fanout] : [list $items]}]
     set root [expr {[llength $clusters] == 1}]
-    set master [[ord::get_db] findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
+    set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
     set next {}
     set index 0
     foreach cluster $clusters {
@@ -420,11 +416,11 @@ proc build_scan_enable_tree {} {
         set x [expr {$x + [lindex $item 0]}]
         set y [expr {$y + [lindex $item 1]}]
       }
-      set x [expr {$root ? $port_x : $x / [llength $cluster]}]
-      set y [expr {$root ? $port_y : $y / [llength $cluster]}]
-      set name scan_en_tree_${level}_$index
-      set buffer [odb::dbInst_create $block $master ${name}_buffer]
-      set net [odb::dbNet_create $block $name]
+      set x [expr {$root ? $root_x : $x / [llength $cluster]}]
+      set y [expr {$root ? $root_y : $y / [llength $cluster]}]
+      set net_name ${prefix}_${level}_$index
+      set buffer [odb::dbInst_create $block $master ${net_name}_buffer]
+      set net [odb::dbNet_create $block $net_name]
       [$buffer findITerm X] connect $net
       foreach item $cluster {
         [lindex $item 2] connect $net
@@ -436,12 +432,12 @@ proc build_scan_enable_tree {} {
       incr buffers
       incr index
     }
-    puts "scan: scan_en tree level $level, [llength $clusters] [$master getName] for [llength $items] loads"
+    puts "tree: $name level $level, [llength $clusters] [$master getName] for [llength $items] loads"
     set items $next
     incr level
     if {$root} break
   }
-  [lindex $items 0 2] connect $scan_en
+  [lindex $items 0 2] connect $root_net
 
   # Keep repair off the tree, its buffers' sizes included
   foreach net $tree_nets {
@@ -452,5 +448,54 @@ proc build_scan_enable_tree {} {
       }
     }
   }
-  puts "scan: scan_en tree of $buffers buffers and depth $level for $loads loads"
+  puts "tree: $name tree of $buffers buffers and depth $level for $loads loads"
+}
+
+# Build the scan_en tree from a root beside the port
+proc build_scan_enable_tree {} {
+  global scan_enable_fanout scan_enable_buffers
+  set block [ord::get_db_block]
+  set scan_en [$block findNet scan_en]
+  set port_box [[lindex [$scan_en getBTerms] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  build_buffer_tree $scan_en scan_en_tree $scan_enable_fanout $scan_enable_buffers $port_x $port_y
+}
+
+# Build the core reset tree from a root beside the synchronizer's output gate
+# The core reset is the only net with a driver that reaches more than a hundred RESET_B pins;
+# the others are tied off or come from a port.
+proc build_reset_tree {} {
+  global reset_tree_fanout reset_tree_buffers
+  set block [ord::get_db_block]
+  set found ""
+  set most 0
+  foreach net [$block getNets] {
+    set driver ""
+    set resets 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        incr resets
+      }
+    }
+    if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+    if {$resets > $most} {
+      set found $net
+      set most $resets
+    }
+  }
+  if {$most < 100} {
+    error "tree: no driven net reaches 100 RESET_B pins"
+  }
+  set driver ""
+  foreach iterm [$found getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] x y
+  puts "tree: core reset net [$found getName] from [$driver getName], $most RESET_B pins"
+  build_buffer_tree $found core_reset_tree $reset_tree_fanout $reset_tree_buffers $x $y
 }

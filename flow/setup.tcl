@@ -80,6 +80,12 @@ set core_chains 7
 set scan_enable_fanout 8
 set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
+# Settings of a speed grade, which replace those above where it sets them
+# A grade's file names only what differs from the 120 MHz base (flow/grade_150.tcl).
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 # Read the kit and the SRAM
 proc read_views {} {
   global tech_lef cell_lef sram_lef slow_libs

@@ -1,0 +1,21 @@
+include = ["signoff/vce_150.limits.toml", "signoff/vce.common.toml"]
+design = "design_150.json"
+
+# Build folder, which a trial layout may replace (-D build=...)
+[vars]
+build = "build/vce_150"
+
+[files]
+synth = "$build/synth/vce.v"
+def = "$build/final/vce.def"
+gds = "$build/final/vce.gds"
+
+# Modes
+# Scan shift runs at 25 MHz in every grade, so the shift mode is the base's.
+[[mode]]
+name = "func"
+sdc = ["constraints/vce_150_func.sdc", "constraints/vce_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vce_shift.sdc", "constraints/vce_scan.sdc"]
