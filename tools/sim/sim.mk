@@ -1,8 +1,8 @@
 # Gate-level simulation checks
 
-NETLIST ?= build/vce/place/vce.v
-CHAIN_REPORT ?= build/vce/place/place.log
-SIM_OUT ?= build/vce/sim/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
+NETLIST ?= $(BUILD)/place/$(DESIGN).v
+CHAIN_REPORT ?= $(BUILD)/place/place.log
+SIM_OUT ?= $(BUILD)/sim/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 
 .PHONY: scan-shift scan-shift-bad four-state four-state-bad
 
