@@ -89,3 +89,16 @@ eco-standin: $(BUILD)/final/$(DESIGN).odb
 	for corner in slow typical fast; do \
 	    ln -sf $(abspath $(BUILD)/final/$(DESIGN)_$$corner.spef) $(CHECK_OUT)/standin/final/; \
 	done
+
+# Outline and pins of a speed grade against the base's final layout
+# The base is not rebuilt here; a missing base layout fails the check.
+GRADE_BASE_DEF ?= build/$(DESIGN)/final/$(DESIGN).def
+
+.PHONY: check-grade-pins check-grade-pins-bad
+
+check-grade-pins: $(BUILD)/final/$(DESIGN).odb
+	BASE_DEF=$(GRADE_BASE_DEF) GRADE_DEF=$(BUILD)/final/$(DESIGN).def \
+	    openroad -exit -no_splash -no_init scripts/check_grade_pins.tcl | grep '^check_grade_pins:'
+
+check-grade-pins-bad: $(BUILD)/final/$(DESIGN).odb
+	@tests/cases/grade_pins_bad/run.sh $(GRADE_BASE_DEF) $(BUILD)/final/$(DESIGN).def $(CHECK_OUT)/grade_pins_bad
