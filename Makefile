@@ -43,7 +43,7 @@ export PDK_ROOT FLOW_HOME
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo "settings $(2)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 
-.PHONY: grade-plan-timing all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place \
+.PHONY: grade-plan-timing all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place equiv-final \
 	check-floorplan check-floorplan-bad check-clock-latency check-clock-latency-bad check-tm2 check-tm2-bad \
 	signoff signoff-quick pictures ci print-tools clean FORCE
 
@@ -187,7 +187,7 @@ added-cells: $(BUILD)/final/$(DESIGN).odb
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
 	    | tee $(BUILD)/final/added_cells.txt
 
-# Equivalence of the synthesized and the placed netlist with the RTL
+# Equivalence of the synthesized, placed and final netlists with the RTL
 equiv-synth: $(BUILD)/synth/$(DESIGN).v
 	LANES=$(LANES) RTL_FILES="$(RTL)" $(EQUIV_SCRIPT) --netlist $< --stages $(BUILD)/synth/stages \
 	    --out $(BUILD)/equiv/synth
@@ -196,12 +196,16 @@ equiv-place: $(BUILD)/place/$(DESIGN).odb
 	LANES=$(LANES) RTL_FILES="$(RTL)" $(EQUIV_SCRIPT) --netlist $(BUILD)/place/$(DESIGN).v \
 	    --stages $(BUILD)/synth/stages --out $(BUILD)/equiv/place --scan
 
+equiv-final: $(BUILD)/final/$(DESIGN).odb
+	LANES=$(LANES) RTL_FILES="$(RTL)" $(EQUIV_SCRIPT) --netlist $(BUILD)/final/$(DESIGN).v \
+	    --stages $(BUILD)/synth/stages --out $(BUILD)/equiv/final --scan
+
 # Sign-off of both revisions and the project's own checks
 # Every check runs, and a target fails at the end if any of them failed. The two runs of the
 # sign-off command go side by side, each with its own log. SIGNOFF_FLAGS gives both runs
 # --record or --release. The gate-level simulations run on each revision's final netlist.
 SIGNOFF_FLAGS ?=
-BASE_CHECKS := check-floorplan check-clock-latency check-tm2 check-handoff-base check-port-models-base \
+BASE_CHECKS := equiv-final check-floorplan check-clock-latency check-tm2 check-handoff-base check-port-models-base \
 	scan-shift four-state
 ECO_CHECKS := equiv-eco check-eco-pins check-eco-freeze check-eco-count check-eco-clock-latency check-tm2-eco \
 	check-handoff-eco check-port-models-eco scan-shift-eco four-state-eco
