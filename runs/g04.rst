@@ -78,3 +78,57 @@ Not checked
 The SRAMs are black boxes to DRC and LVS, and the DRC deck did not check
 density. Sign-off holds scan_en constant in both modes. The lock check
 compared the project with the locked limits in this run.
+
+The rtl check of the sign-off command passed on both configurations with a
+note that 127 of its points were compared with the RTL in random simulation
+alone::
+
+    note: not a full proof: 127 of 16169 compare points rest on 20000 random cycles (u_normalizer.product_high[0][10], u_normalizer.product_high[0][11], u_normalizer.product_high[0][12] and 124 more)
+
+The points are the next states of the normalizer's product registers, which
+hold the outputs of its 16 x 8 multipliers. This run kept only the log, which
+names three of them. An earlier sign-off run of the base on the same final DEF
+and synthesized netlist lists all 127 as undecided. For the ECO's netlist only
+the count and the first three names are known.
+
+===================================  ===========  =====
+Registers                            Bits         Count
+===================================  ===========  =====
+``product_high[0]``                  6 to 21      16
+``product_high[1]`` to ``[3]``       6 to 22      51
+``product_low[0]`` to ``[3]``        8 to 22      60
+===================================  ===========  =====
+
+No proof of the project compares these registers' next states with the RTL,
+so the 127 points are not proved one by one for either final netlist. Every
+proof of the project runs the equivalence checker with no register paired with
+the RTL's. The proofs of the placed and final netlists compare the 166 outputs
+other than scan_out and the 2,272 input pins of the eight SRAMs, which are
+taken as boxes, for every input sequence with scan_en held at 0, from whichever
+power-up of the RTL matches the netlist's. ``make equiv-synth`` compares all
+174 outputs of the netlist before scan insertion. Glitches on clocks and
+resets are not looked for. Such a proof covers whatever these registers pass
+on to the egress beats, but it is not the register-by-register comparison that the
+rtl check makes.
+
+For the ECO's final netlist, ``make equiv-eco`` passed in this run and again
+afterwards on the same netlist, in 7 s of its 3,600 s budget, with one cell let
+off (the antenna diode on scan_mode, which only loads its net). No proof of the
+project ran on the base's final netlist in this run. ``make equiv-synth`` and
+``make equiv-place``, which were not part of this run and passed when run
+afterwards, prove the synthesized and the placed netlist. The link to the final
+netlist is sign-off's equiv check. In the earlier run on the same
+DEF that check proved all 4,577 registers' next states, the 166 outputs and
+the 2,272 SRAM inputs equal to the synthesized netlist, with scan_en and
+scan_mode at 0. With ``make equiv-synth`` this reaches the RTL at the outputs
+and SRAM pins, and again not register by register.
+
+``make equiv-final`` was added after the run. It runs the same proof on the
+base's final netlist, passed on this layout with the same result as the ECO's
+proof (``tools/logs/final_equiv.txt``), and is now one of the base's checks in
+``make signoff``. A trial with every register paired one to one ended with no
+answer (exit 2), because synthesis keeps no register for bits 0 to 7 of each
+product_low, which reach no output, so the registers of the two sides do not
+pair. The Checks section of the VCE ECO revision counts sign-off's rtl check
+for the ECO's logic, and for these 127 points that check rests on random
+cycles.
