@@ -1,7 +1,8 @@
-# vce 150 MHz speed grade: synthesis only
-#
-# The layout clocks each SRAM ahead of its bank's registers (the SRAM clock lead of the grade's
-# settings), which moves the SRAM inputs' setup checks that much earlier. Synthesis sees ideal
-# clocks, so it is told of the lead here, and builds the accumulate adders ahead of the SRAM
-# data inputs for the shorter time. The lead is 0.9 ns at the slow corner.
-set_clock_latency -0.9 [get_pins {u_bank*/u_sram.u_macro/A_CLK u_bank*/u_sram.u_macro/A_BIST_CLK}]
+# vce 150 MHz speed grade, synthesis only
+
+# SRAM clock lead
+# The layout clocks each SRAM 0.9 ns ahead of its bank's registers (sram_clock_lead in
+# flow/grade_150.tcl), which takes that much from every path into an SRAM. Synthesis sees ideal
+# clocks and no derate, so it is given the lead plus 0.3 ns, the 5% late derate of a 6 ns
+# accumulate path, to build the adders ahead of A_DIN for the time that sign-off allows them.
+set_clock_latency -1.2 [get_pins {u_bank*/u_sram.u_macro/A_CLK u_bank*/u_sram.u_macro/A_BIST_CLK}]

@@ -140,14 +140,53 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Report the lead of every SRAM over its bank's registers
+# Clock each bank's read capture later where the SRAM's lead falls short
+# Near the SRAMs the tree may have no net early enough for the lead. Buffers ahead of the
+# bank's capture gate then clock its read_data registers later, one at a time until their
+# lead over the SRAM is reached. The reads need the time, and the two-cycle loop through the
+# SRAM spares it. Only a grade that names the buffer does this.
+if {[info exists read_capture_buffer]} {
+  set capture_master [[ord::get_db] findMaster $read_capture_buffer]
+  foreach sram $srams {
+    set bank [lindex [split [$sram getName] .] 0]
+    set gate [lindex [find_insts "$bank.u_capture_gate.u_cell"] 0]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    set count 0
+    while {[register_arrival "$bank.read_data*" slow] - [clock_arrival "[$sram getName]/A_CLK" slow] < $sram_clock_lead} {
+      if {$count == $read_capture_most} {
+        error "clock: $bank read capture still short of the lead after $count buffers"
+      }
+      set name [string map {. _} $bank]_capture_delay_$count
+      set buffer [odb::dbInst_create $block $capture_master ${name}_buffer]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      set source [$clock_pin getNet]
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm X] connect $net
+      $clock_pin connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      incr count
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    puts "clock: $bank read capture delayed by $count [$capture_master getName]"
+  }
+  global_connect
+}
+
+# Report the lead of every SRAM over its bank's registers and its read_data registers
 foreach sram $srams {
   set bank [lindex [split [$sram getName] .] 0]
   foreach corner $timing_corners {
     set registers [register_arrival "$bank.*" $corner]
+    set capture [register_arrival "$bank.read_data*" $corner]
     set macro [clock_arrival "[$sram getName]/A_CLK" $corner]
-    puts [format "clock: %s %s registers %.3f ns, SRAM %.3f ns, lead %.3f ns" \
-        $bank $corner $registers $macro [expr {$registers - $macro}]]
+    puts [format "clock: %s %s registers %.3f ns, SRAM %.3f ns, lead %.3f ns, read capture lead %.3f ns" \
+        $bank $corner $registers $macro [expr {$registers - $macro}] [expr {$capture - $macro}]]
   }
 }
 

@@ -13,3 +13,14 @@ set sram_clock_lead 0.9
 # Core reset tree, built at placement like the scan_en tree
 set reset_tree_fanout 8
 set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
+# Give placement's timing the SRAM lead as a clock latency before the tree
+set sram_lead_before_tree 1
+
+# Read capture clocked later where the tree gives the SRAM less than its lead
+set read_capture_buffer sg13g2_buf_2
+set read_capture_most 8
+
+# Repair on the routed wires as sign-off times them, with a little setup in hand
+set repair_on_corner_spefs 1
+set route_setup_margin 0.03

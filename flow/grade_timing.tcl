@@ -15,10 +15,18 @@ set delay [expr {$corner eq "fast" ? "min" : "max"}]
 
 read_corner_views [list $corner]
 read_db $stem.odb
-read_spef -corner $corner ${stem}_$corner.spef
+set spef ${stem}_$corner.spef
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILES)
-read_spef -corner $corner ${stem}_$corner.spef
+if {[file exists $spef]} {
+  read_spef -corner $corner $spef
+  read_constraints $::env(SDC_FILES)
+  read_spef -corner $corner $spef
+} else {
+  read_constraints $::env(SDC_FILES)
+  set_wire_values
+  estimate_parasitics -placement
+  puts "grade: $stem has no SPEF, so wires are placement estimates"
+}
 
 # Name the class of a path from its two ends
 # SRAM reads start at an SRAM's clock pin; SRAM inputs end at an SRAM pin; the core reset's

@@ -7,6 +7,7 @@ set stage_out $::env(STAGE_OUT)
 read_views
 read_db $::env(FLOORPLAN_DB)
 read_constraints $::env(SDC_FUNC)
+model_sram_clock_lead
 set_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -6,6 +6,7 @@ set mode $::env(TIMING_MODE)
 read_views
 read_db $::env(STAGE_DB)
 read_constraints $::env(SDC_FILES)
+model_sram_clock_lead
 set_wire_values
 set_timing_derate -early [expr {1.0 - $timing_derate}]
 set_timing_derate -late [expr {1.0 + $timing_derate}]

@@ -11,9 +11,23 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Time the extracted wires
-extract_parasitics -ext_model_file $rc_rules
-write_spef $stage_out/routed.spef
-read_spef $stage_out/routed.spef
+# A grade that asks for it times them as sign-off does: each corner on its own RC corner's SPEF,
+# and the port budgets counted from the clock arrivals on those wires, so the constraints are
+# read again once the wires are in.
+proc read_routed_wires {stage_out} {
+  global timing_corners repair_on_corner_spefs
+  if {[info exists repair_on_corner_spefs] && $repair_on_corner_spefs} {
+    write_corner_spefs $stage_out/routed
+    read_corner_spefs $stage_out/routed $timing_corners
+    read_built_constraints $::env(SDC_FUNC)
+    read_corner_spefs $stage_out/routed $timing_corners
+  } else {
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $stage_out/routed.spef
+    read_spef $stage_out/routed.spef
+  }
+}
+read_routed_wires $stage_out
 report_corner_slack routed
 
 # Repair the paths that miss and route the changed nets again
@@ -22,7 +36,7 @@ report_corner_slack routed
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "route_repair: worst setup slack %.3f ns, worst hold slack %.3f ns on extracted wires" $setup_slack $hold_slack]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+if {$setup_slack >= $route_setup_margin && $hold_slack >= 0.0} {
   puts "route_repair: nothing to repair"
   foreach extension {odb def} {
     set copy $stage_out/$design.$extension
@@ -33,7 +47,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 0.0
 detailed_placement
 check_placement -verbose
@@ -48,7 +62,5 @@ write_db $stage_out/$design.odb
 write_def $stage_out/$design.def
 
 # Report the repaired layout
-extract_parasitics -ext_model_file $rc_rules
-write_spef $stage_out/routed.spef
-read_spef $stage_out/routed.spef
+read_routed_wires $stage_out
 report_corner_slack route_repair

@@ -462,14 +462,14 @@ proc build_scan_enable_tree {} {
   build_buffer_tree $scan_en scan_en_tree $scan_enable_fanout $scan_enable_buffers $port_x $port_y
 }
 
-# Build the core reset tree from a root beside the synchronizer's output gate
-# The core reset is the only net with a driver that reaches more than a hundred RESET_B pins;
-# the others are tied off or come from a port.
+# Build the core reset trees from roots beside the synchronizer's output gates
+# Synthesis splits the core reset over a few drivers of the same gate. Each driven net that
+# reaches more than a hundred RESET_B pins gets its own tree; the others are tied off or come
+# from a port.
 proc build_reset_tree {} {
   global reset_tree_fanout reset_tree_buffers
   set block [ord::get_db_block]
-  set found ""
-  set most 0
+  set roots {}
   foreach net [$block getNets] {
     set driver ""
     set resets 0
@@ -480,22 +480,18 @@ proc build_reset_tree {} {
         incr resets
       }
     }
-    if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
-    if {$resets > $most} {
-      set found $net
-      set most $resets
-    }
+    if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]] || $resets <= 100} continue
+    lappend roots [list $net $driver $resets]
   }
-  if {$most < 100} {
+  if {![llength $roots]} {
     error "tree: no driven net reaches 100 RESET_B pins"
   }
-  set driver ""
-  foreach iterm [$found getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+  set index 0
+  foreach root [lsort -integer -decreasing -index 2 $roots] {
+    lassign $root net driver resets
+    lassign [$driver getLocation] x y
+    puts "tree: core reset net [$net getName] from [$driver getName], $resets RESET_B pins"
+    build_buffer_tree $net core_reset_tree${index} $reset_tree_fanout $reset_tree_buffers $x $y
+    incr index
   }
-  lassign [$driver getLocation] x y
-  puts "tree: core reset net [$found getName] from [$driver getName], $most RESET_B pins"
-  build_buffer_tree $found core_reset_tree $reset_tree_fanout $reset_tree_buffers $x $y
 }

@@ -62,6 +62,7 @@ set setup_margin 0.05
 set hold_margin 0.05
 set clock_hold_uncertainty 0.05
 set sram_hold_margin 0.1
+set route_setup_margin 0.0
 
 # Routing
 set antenna_diode sg13g2_antennanp
@@ -153,6 +154,18 @@ proc read_built_constraints {files} {
 
   set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin}] \
       [get_pins {*u_macro/A_CLK *u_macro/A_BIST_CLK}]
+}
+
+# Clock the SRAMs early by the lead before the tree is built
+# Ahead of the tree every clock is ideal, so a grade that asks for it gives the SRAM clock pins
+# the lead as a latency. Placement's timing then sees the read and SRAM input paths roughly as
+# the built tree will time them. Each stage is a session of its own, so the latency never
+# reaches the tree or a later stage.
+proc model_sram_clock_lead {} {
+  global sram_lead_before_tree sram_clock_lead
+  if {![info exists sram_lead_before_tree] || !$sram_lead_before_tree} return
+  set_clock_latency [expr {-$sram_clock_lead}] [get_pins {*u_macro/A_CLK *u_macro/A_BIST_CLK}]
+  puts "timing: SRAM clock pins ahead of the ideal clock by $sram_clock_lead ns"
 }
 
 # Report the worst setup and hold path of each clock at each corner

@@ -15,6 +15,8 @@ ORIGINS = [
     "SRAM clock buffers",
     "port buffers",
     "scan_en tree",
+    "core reset trees",
+    "read capture delays",
     "design repair",
     "setup repair",
     "hold padding",
@@ -204,6 +206,10 @@ def main():
             origin = "hold padding"
         elif BUFFER.match(master) and root(name) == "scan_en":
             origin = "scan_en tree"
+        elif name.startswith("core_reset_tree"):
+            origin = "core reset trees"
+        elif "_capture_delay_" in name:
+            origin = "read capture delays"
         elif master.startswith("sg13g2_tie"):
             origin = "design repair"
             label = "tie cells"
