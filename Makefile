@@ -10,7 +10,6 @@ include tools/sim/sim.mk
 DESIGN := vce
 LANES ?= 2
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_SHIFT ?= constraints/vce_shift.sdc constraints/vce_scan.sdc
 
 # Speed grade: empty for the 120 MHz base, 150 for the 150 MHz grade (make GRADE=150 ...)
 # A grade has its own build folder, functional constraints and flow settings; the shift mode
@@ -20,11 +19,13 @@ ifeq ($(GRADE),)
 BUILD ?= build/$(DESIGN)
 SDC_FUNC ?= constraints/vce_func.sdc constraints/vce_scan.sdc
 SDC_SYNTH ?= $(SDC_FUNC)
+SDC_SHIFT ?= constraints/vce_shift.sdc constraints/vce_scan.sdc
 GRADE_SETTINGS :=
 else ifeq ($(GRADE),150)
 BUILD ?= build/$(DESIGN)_150
 SDC_FUNC ?= constraints/vce_150_func.sdc constraints/vce_scan.sdc
 SDC_SYNTH ?= $(SDC_FUNC) constraints/vce_150_synth.sdc
+SDC_SHIFT ?= constraints/vce_150_shift.sdc constraints/vce_scan.sdc
 GRADE_SETTINGS := flow/grade_150.tcl
 else
 $(error GRADE is empty or 150, not $(GRADE))
@@ -43,7 +44,7 @@ export PDK_ROOT FLOW_HOME
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo "settings $(2)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 
-.PHONY: grade-plan-timing all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place equiv-final \
+.PHONY: sram-report grade-plan-timing all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place equiv-final \
 	check-floorplan check-floorplan-bad check-clock-latency check-clock-latency-bad check-tm2 check-tm2-bad \
 	signoff signoff-quick pictures ci print-tools clean FORCE
 
@@ -159,6 +160,14 @@ timing: $(BUILD)/place/$(DESIGN).odb
 	        $(call pnr_run,$(BUILD)/place,timing_$$mode,flow/report.tcl) || exit 1; \
 	done
 
+# SRAM clock lead and SRAM paths of each bank on a stage's database, at the slow and fast corner
+SRAM_STAGE ?= final
+sram-report:
+	for corner in slow fast; do \
+	    STAGE_STEM=$(BUILD)/$(SRAM_STAGE)/$(DESIGN) TIMING_CORNER=$$corner SDC_FILES="$(SDC_FUNC)" \
+	        $(call pnr_run,$(BUILD)/$(SRAM_STAGE),sram_$$corner,flow/sram_report.tcl) | grep '^sram:' || exit 1; \
+	done
+
 congestion: $(BUILD)/place/$(DESIGN).odb
 	STAGE_DB=$< SDC_FILES="$(SDC_FUNC)" $(call pnr_run,$(BUILD)/place,congestion,flow/congestion.tcl)
 
@@ -200,10 +209,11 @@ equiv-final: $(BUILD)/final/$(DESIGN).odb
 	LANES=$(LANES) RTL_FILES="$(RTL)" $(EQUIV_SCRIPT) --netlist $(BUILD)/final/$(DESIGN).v \
 	    --stages $(BUILD)/synth/stages --out $(BUILD)/equiv/final --scan
 
-# Sign-off of both revisions and the project's own checks
-# Every check runs, and a target fails at the end if any of them failed. The two runs of the
-# sign-off command go side by side, each with its own log. SIGNOFF_FLAGS gives both runs
-# --record or --release. The gate-level simulations run on each revision's final netlist.
+# Sign-off of the three configurations and the project's own checks
+# Every check runs, and a target fails at the end if any of them failed. The runs of the
+# sign-off command go side by side, each with its own log. SIGNOFF_FLAGS gives every run
+# --record or --release. The gate-level simulations run on each layout's final netlist. The
+# 150 MHz grade is built and checked by a make of its own with GRADE=150.
 SIGNOFF_FLAGS ?=
 BASE_CHECKS := equiv-final check-floorplan check-clock-latency check-tm2 check-handoff-base check-port-models-base \
 	scan-shift four-state
@@ -211,24 +221,39 @@ ECO_CHECKS := equiv-eco check-eco-pins check-eco-freeze check-eco-count check-ec
 	check-handoff-eco check-port-models-eco scan-shift-eco four-state-eco
 BAD_CHECKS := check-clock-latency-bad check-tm2-bad check-eco-pins-bad check-eco-freeze-bad check-eco-count-bad \
 	check-eco-clock-latency-bad check-port-models-bad
+GRADE_CHECKS := equiv-final check-floorplan check-grade-pins check-clock-latency check-tm2 check-handoff-base \
+	check-port-models-base scan-shift four-state check-grade-pins-bad
+GRADE_BUILD := build/$(DESIGN)_150
 
-.PHONY: signoff-base signoff-eco scan-shift-eco four-state-eco
+.PHONY: signoff-base signoff-eco signoff-150 gds-150 scan-shift-eco four-state-eco
 
 run_signoff = signoff run signoff/$(1).toml --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 run_checks = for check in $(1); do \
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/final/$(DESIGN).v || failed="$$failed $$check"; \
 	done
+run_grade_checks = for check in $(GRADE_CHECKS); do \
+	    echo "signoff: make GRADE=150 $$check"; \
+	    $(MAKE) --no-print-directory GRADE=150 $$check NETLIST=$(GRADE_BUILD)/final/$(DESIGN).v \
+	        || failed="$$failed $$check(150)"; \
+	done
 
-signoff: gds eco
+# Layout of the 150 MHz grade
+gds-150:
+	$(MAKE) --no-print-directory GRADE=150 gds
+
+signoff: gds eco gds-150
 	mkdir -p build/signoff
 	failed=""; \
 	( $(call run_signoff,vce) ) & base=$$!; \
 	( $(call run_signoff,vce_eco) ) & eco=$$!; \
+	( $(call run_signoff,vce_150) ) & grade=$$!; \
 	wait $$base || failed="$$failed signoff-vce"; \
 	wait $$eco || failed="$$failed signoff-vce_eco"; \
-	tail -n 40 build/signoff/vce.log build/signoff/vce_eco.log; \
+	wait $$grade || failed="$$failed signoff-vce_150"; \
+	tail -n 40 build/signoff/vce.log build/signoff/vce_eco.log build/signoff/vce_150.log; \
 	$(call run_checks,$(BASE_CHECKS) $(ECO_CHECKS) $(BAD_CHECKS)); \
+	$(run_grade_checks); \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
@@ -248,6 +273,15 @@ signoff-eco: eco
 	tail -n 40 build/signoff/vce_eco.log; \
 	$(call run_checks,$(ECO_CHECKS) check-eco-pins-bad check-eco-freeze-bad check-eco-count-bad \
 	    check-eco-clock-latency-bad); \
+	echo "signoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+signoff-150: gds-150
+	mkdir -p build/signoff
+	failed=""; \
+	$(call run_signoff,vce_150) || failed="$$failed signoff-vce_150"; \
+	tail -n 40 build/signoff/vce_150.log; \
+	$(run_grade_checks); \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 

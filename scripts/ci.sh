@@ -48,6 +48,13 @@ step scan-shift-bad-input make scan-shift-bad
 step four-state make four-state
 step four-state-bad-input make four-state-bad
 
+# The 150 MHz grade: its bench at 6.667 ns, the flow through placement, equivalence and the early check
+step grade-function signoff run signoff/vce_150.toml --only lock,design,bench --out build/ci/so_150_function
+step grade-flow make GRADE=150 place
+step grade-equivalence make GRADE=150 equiv-place
+step grade-early signoff run signoff/vce_150.toml --early build/vce_150/place/vce.def --out build/ci/so_150_early
+step grade-floorplan make GRADE=150 check-floorplan
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

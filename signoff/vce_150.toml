@@ -11,11 +11,11 @@ def = "$build/final/vce.def"
 gds = "$build/final/vce.gds"
 
 # Modes
-# Scan shift runs at 25 MHz in every grade, so the shift mode is the base's.
+# Scan shift runs at 25 MHz in every grade; the grade's shift file takes the base's.
 [[mode]]
 name = "func"
 sdc = ["constraints/vce_150_func.sdc", "constraints/vce_scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vce_shift.sdc", "constraints/vce_scan.sdc"]
+sdc = ["constraints/vce_150_shift.sdc", "constraints/vce_scan.sdc"]
