@@ -47,6 +47,47 @@ foreach group [$block getGroups] {
 buffer_ports -inputs -outputs
 detailed_placement
 
+# Put a buffer at every input pin whose only load stands far from it
+# buffer_ports leaves an input alone where placement's repair already gave it a buffer, and such
+# a buffer can stand a millimetre from its pin. The port then drives the whole wire, and the
+# hand-off model, which sees only a pin capacitance, times it tens of picoseconds apart from
+# the layout. The buffers are dont_touch, since timing repair removes buffers that it finds of
+# no use. Only a grade that sets the reach does this.
+if {[info exists port_buffer_reach]} {
+  set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set reach [expr {round($port_buffer_reach * $dbu)}]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+    if {abs($load_x - $pin_x) + abs($load_y - $pin_y) <= $reach} continue
+    set name [$bterm getName]_pin_buffer
+    regsub -all {[][]} $name _ name
+    set buffer [odb::dbInst_create $block $port_master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    set load [lindex $loads 0]
+    $load disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    $load connect $inner
+    $buffer setLocation [expr {min(max($pin_x, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax])}] \
+        [expr {min(max($pin_y, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr added
+  }
+  puts "clock: $added input pins given a buffer of their own"
+  global_connect
+  detailed_placement
+}
+
 # Take the SRAM clock pins off clk_core
 # The SRAMs are clocked ahead of their bank's registers, which gives the read capture more time
 # and covers most of the SRAM inputs' hold time. The tree builder would balance them with the

@@ -24,3 +24,6 @@ set read_capture_most 8
 # Repair on the routed wires as sign-off times them, with a little setup in hand
 set repair_on_corner_spefs 1
 set route_setup_margin 0.03
+
+# Keep every input's first buffer within 50 um of its pin
+set port_buffer_reach 50
