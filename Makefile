@@ -20,12 +20,14 @@ BUILD ?= build/$(DESIGN)
 SDC_FUNC ?= constraints/vce_func.sdc constraints/vce_scan.sdc
 SDC_SYNTH ?= $(SDC_FUNC)
 SDC_SHIFT ?= constraints/vce_shift.sdc constraints/vce_scan.sdc
+CORE_PERIOD := 8.333
 GRADE_SETTINGS :=
 else ifeq ($(GRADE),150)
 BUILD ?= build/$(DESIGN)_150
 SDC_FUNC ?= constraints/vce_150_func.sdc constraints/vce_scan.sdc
 SDC_SYNTH ?= $(SDC_FUNC) constraints/vce_150_synth.sdc
 SDC_SHIFT ?= constraints/vce_150_shift.sdc constraints/vce_scan.sdc
+CORE_PERIOD := 6.667
 GRADE_SETTINGS := flow/grade_150.tcl
 else
 $(error GRADE is empty or 150, not $(GRADE))
@@ -293,7 +295,7 @@ scan-shift-eco four-state-eco: %-eco: $(ECO_FINAL)/$(DESIGN).odb
 	$(MAKE) --no-print-directory $* NETLIST=$(ECO_FINAL)/$(DESIGN).v SIM_OUT=$(ECO_BUILD)/sim/final
 
 # Pictures
-pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png
+pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png doc/layout_150.png
 
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_WIRES=false \
@@ -305,6 +307,10 @@ doc/layout_routed.png: $(BUILD)/final/$(DESIGN).odb
 
 doc/layout_eco.png: $(ECO_FINAL)/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL)/$(DESIGN).def PICTURE_WIRES=true PICTURE_SUPPLY=false \
+	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
+
+doc/layout_150.png: gds-150
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GRADE_BUILD)/final/$(DESIGN).def PICTURE_WIRES=true PICTURE_SUPPLY=false \
 	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
 
 # Integration checks

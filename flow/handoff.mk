@@ -63,7 +63,7 @@ define handoff_revision
 handoff-$(1): $$$$(call handoff_views,$$$$($(2)))
 
 check-handoff-$(1): handoff-$(1)
-	scripts/check_handoff.sh $$($(2))/handoff $(HANDOFF_CHECKS)/$(1)
+	HANDOFF_CORE_PERIOD=$(CORE_PERIOD) scripts/check_handoff.sh $$($(2))/handoff $(HANDOFF_CHECKS)/$(1)
 
 check-port-models-$(1): handoff-$(1)
 	TIMING_SESSION='$$(call pnr_run,$$$$1,$$$$2,$$$$3)' scripts/check_port_models.sh $$($(2))/handoff \

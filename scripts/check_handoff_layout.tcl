@@ -175,7 +175,9 @@ foreach corner {slow fast} {
 
 # Read the constraints of each mode on the netlist
 # The shift mode's file follows the functional one and replaces its clocks.
-foreach {mode period} {func 8.333 shift 40.0} {
+# A speed grade names its clk_core period in HANDOFF_CORE_PERIOD.
+set core_period [expr {[info exists ::env(HANDOFF_CORE_PERIOD)] ? $::env(HANDOFF_CORE_PERIOD) : 8.333}]
+foreach {mode period} [list func $core_period shift 40.0] {
   read_sdc $views/${design}_$mode.sdc
   set found {}
   foreach clock {clk_core hclk} {

@@ -99,7 +99,8 @@ verdict [expr {![llength $faults]}] "model pins" \
     "[dict size $seen] pins[expr {[llength $faults] ? ", [join [lrange $faults 0 4] {; }]" : ""}]"
 
 # Time the model behind ideal clock ports, with the tree inside it propagated
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+create_clock -name clk_core -period [expr {[info exists ::env(HANDOFF_CORE_PERIOD)] ? $::env(HANDOFF_CORE_PERIOD) : 8.333}] \
+    [get_ports clk_core]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 set_propagated_clock [all_clocks]
 set_load 0.020 [all_outputs]
