@@ -294,3 +294,192 @@ estimates from the kit's Liberty and LEF, not timer results.
      - Each is a deliverable of the ECO's sign-off and release.
      - ``runs/e01.rst`` to ``runs/e05.rst``, ``tools/logs/eco_equiv.txt``,
        ``signoff/vce_eco.toml``
+
+Findings of the 150 MHz grade plan's review
+-------------------------------------------
+
+The grade's plan (:doc:`grade_150`) was given, with the requirements and the
+grade's targets and nothing else, to a reader who had no part in it, with the
+task of breaking it by concrete cases. The reader checked the plan's Liberty
+figures (all within 1 ps) and its arithmetic, and ran no timing. The cases G1
+to G24 follow, in the reader's order. Rounds f01 and f02 are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The read formula holds for the lead that the worst path sees under
+       derate, about 0.15 ns less than the bank's mean lead, so 0.9 ns asked
+       leaves about +0.1 ns, less with a slow SRAM clock edge.
+     - medium
+     - The lead is asked of the read_data registers themselves, and the
+       clock stage clocks them later until it is reached. Each round reports
+       every bank's worst read.
+     - ``make sram-report`` (f02: reads +0.216 to +0.549 ns at slow on
+       extracted wires, A_CLK slew 0.04 ns); sign-off's slack check
+   * - G2
+     - Synthesis has no derate, so A_DIN built to 6.11 ns takes 6.42 ns at
+       sign-off and misses the 6.27 ns that a 0.9 ns lead leaves.
+     - high
+     - Synthesis is given 1.2 ns of lead, the layout's 0.9 ns plus 0.3 ns for
+       the derate.
+     - f01 and f02: A_DIN +0.29 to +0.93 ns at slow after routing
+   * - G3
+     - Read slack plus A_DIN slack does not depend on the lead, so a slow
+       adder leaves no lead that passes both.
+     - high
+     - The reads take their time from a later capture clock, not only from
+       an earlier SRAM clock, and the report adds up the loop at every bank.
+     - ``make sram-report``, column loop (f01: +1.5 to +1.9 ns; f02: +1.59
+       to +1.81 ns)
+   * - G4
+     - The BIST pins are timed to A_BIST_CLK. Were it not on the SRAM's early
+       net, the BIST pins would need far more padding. A_BIST_EN has no
+       timing arc.
+     - medium
+     - A_CLK and A_BIST_CLK of each SRAM hang on the same buffer. A_BIST_EN
+       comes from one register and changes only with both memory enables
+       held low around it (finding R3 above); no timing check covers it.
+     - ``make sram-report`` prints both clock pins (equal in f01 and f02);
+       the bench's ``bist`` run; A_BIST_EN listed as unchecked in the grade's
+       plan
+   * - G5
+     - The hold estimate of 464 pins adds a uniform lead to the base netlist;
+       a lower lead brings the A_DIN padding back.
+     - medium
+     - The figure is marked as an estimate, and each round counts the hold
+       buffers.
+     - ``make added-cells`` (f02: 733 hold buffers, base 1,149)
+   * - G6
+     - A longer lead made by delaying the register branches could pass the
+       2.7 ns insertion limit or the SRAM clock pin's slew limit.
+     - medium
+     - The SRAMs are tapped earlier and only the read_data registers are
+       clocked later (four sg13g2_buf_2 at most).
+     - ``make check-clock-latency`` on the grade; sign-off's clock checks
+   * - G7
+     - Ahead of the tree every read shows -0.68 ns and A_DIN 0.9 ns too
+       much, so placement chases the wrong paths.
+     - high
+     - Placement and its timing report give the SRAM clock pins the lead as
+       a clock latency.
+     - f01: only the reads failed at global route, all else met
+   * - G8
+     - A latency that leaks into the tree, sign-off or the hand-off SDC makes
+       the SRAM clocks ideal and hides hold misses.
+     - high
+     - The latency is set only inside the placement and report sessions.
+       Synthesis reads its file alone, and sign-off's modes and the hand-off
+       SDC take the functional and shift files only.
+     - ``signoff/vce_150.toml`` modes; sign-off's clocks check; ``make
+       check-handoff-150``
+   * - G9
+     - The synthesis lead and the layout lead are typed in two files, and the
+       layout's lead is a result.
+     - medium
+     - Both files state how the two figures relate. The read capture lead is
+       enforced at the clock stage, and the SRAM lead is printed every round.
+       Nothing checks that the two files agree.
+     - clock stage log of each round; the agreement of the two files stays
+       open
+   * - G10
+     - A reset tree without a cluster cap breaks the fanout limit of 8, and
+       its long upper nets cannot be repaired.
+     - medium
+     - Clusters hold at most eight loads, buffers stand at their loads'
+       centre, and the root is a sg13g2_buf_16.
+     - sign-off's electrical check and recovery in its slack check (f02)
+   * - G11
+     - Sharing the tree procedure can change the base, which must equal
+       release 1.0.
+     - high
+     - The base's calls and names are unchanged and every grade step is
+       behind a grade setting.
+     - base and ECO final DEFs equal to a clean build of release 1.0
+       (``runs/f00.rst``, ``runs/f02.rst``)
+   * - G12
+     - The outline is given by size only, and a new netlist could change the
+       scan ports.
+     - low
+     - The core keeps the base's margins (9.60 and 7.56 um), and the chain
+       count is a setting.
+     - ``make check-grade-pins`` (outline and all 427 pins) and ``make
+       check-floorplan`` on the grade
+   * - G13
+     - Static drop at 150 MHz is not estimated.
+     - medium
+     - The base's drop (0.061% at most) scaled by 1.25 is about 0.08%, far
+       under 3%.
+     - sign-off's ir check on the grade
+   * - G14
+     - A power window or SRAM power set for 120 MHz in the shared settings
+       would be wrong for the grade, and a copied design file can drift.
+     - medium
+     - The shared settings hold no window or macro power, and the grade's
+       design file differs from the base's in the clock period and the
+       flow's constraint file alone.
+     - sign-off's power check on the grade; ``workload_energy_nj`` of both
+       grades in the README
+   * - G15
+     - Routing only with setup nearly met leaves no layout if a class misses
+       after three attempts.
+     - high
+     - The gate holds within a class's attempts; after the third, the best
+       round is routed and signed off with the miss listed.
+     - the plan's rounds section; f02 was routed
+   * - G16
+     - The normalizer's products have one attempt and no RTL route.
+     - medium
+     - Three attempts are named in the plan should the class miss.
+     - f01 and f02: products met (+0.136 ns at slow after route repair), so
+       no further attempt was run
+   * - G17
+     - The partial equivalence proof of release 1.0 is not addressed.
+     - medium
+     - The record of run g04 and the README state it and the scope of the
+       project's proofs, which the grade's proofs share.
+     - ``runs/g04.rst``; ``make equiv-final`` on the grade
+   * - G18
+     - The SRAM's shortest cycle is not characterized, and 6.667 ns is
+       0.19 ns above its access time.
+     - medium
+     - Listed as unchecked.
+     - the grade's plan and the integration notes
+   * - G19
+     - The grade has no shift constraint file of its own.
+     - low
+     - ``constraints/vce_150_shift.sdc`` takes the base's shift file.
+     - sign-off's slack check in shift mode on the grade
+   * - G20
+     - Crossing bounds typed for 8.333 ns would outlast a 6.667 ns period.
+     - medium
+     - Every crossing and reset bound is the variable core_period.
+     - sign-off's exceptions check on the grade
+   * - G21
+     - CI time and the grade's views are not planned.
+     - medium
+     - CI adds the grade's steps, and ``make handoff`` builds its views.
+     - CI run time in the README; ``make check-handoff-150``
+   * - G22
+     - The release items are missing from the plan.
+     - low
+     - The plan gains a release section.
+     - the grade's plan; the release record
+   * - G23
+     - The bist_dout budget is not quoted from the limits.
+     - low
+     - The limits give the BIST and scan ports half the period, 3.333 ns.
+     - sign-off's port check on the grade
+   * - G24
+     - Some allowances, the reset tree's levels and the A_BM budget are
+       wrong in the plan.
+     - low
+     - Corrected. The functional byte mask is tied high with two lanes, so
+       A_BM has no timed path.
+     - a reading of the plan

@@ -15,11 +15,14 @@ same flow scripts as the base, in ``build/vce_150``, with these differences:
 Setting                         120 MHz base                150 MHz grade
 ==============================  ==========================  =========================================
 Functional constraints          ``vce_func.sdc``            ``vce_150_func.sdc`` (period 6.667 ns)
-Shift constraints               ``vce_shift.sdc``           the same file
+Shift constraints               ``vce_shift.sdc``           ``vce_150_shift.sdc``, which takes it
 Synthesis constraints           the functional ones         also ``vce_150_synth.sdc`` (SRAM lead)
 Outline                         from 54% utilization        the base's core, 2,472.00 x 1,236.06 um
-SRAM clock lead, slow corner    0.5 ns                      0.9 ns
-Core reset distribution         buffered by repair          a built tree, fanout 8
+                                                            at (9.60, 7.56) um
+SRAM clock lead, slow corner    0.5 ns                      0.9 ns, for the read_data registers
+Lead before the tree            none                        an SRAM clock latency in placement
+Core reset distribution         buffered by repair          built trees, fanout 8
+Route repair                    nominal SPEF                each corner's SPEF, 30 ps setup margin
 Design file for the bench       ``design.json``             ``design_150.json`` (period 6.667 ns)
 ==============================  ==========================  =========================================
 
@@ -35,17 +38,17 @@ functional constraints, one corner at a time (``make grade-plan-timing``,
 ``runs/f00.rst``). Setup fails on 566 endpoints, worst -0.439 ns and total
 -77.8 ns, at the slow corner. Hold passes at the fast corner (+0.056 ns).
 
-=====================================================  =========  ==========  ==================
-Class (slow corner, setup)                             Failing    Worst (ns)  Below +0.5 ns
-=====================================================  =========  ==========  ==================
-Normalizer products (``product_high``, ``product_low``)  22         -0.439      45
-Core reset recovery (``u_core_reset.second``)          9          -0.374      18
-Pair 3 read-out data (``u_sequencer.pair_select``)     1          -0.301      16
-SRAM data inputs (A_DIN)                               22         -0.217      372
-SRAM reads (A_DOUT to ``read_data``), eight banks      512        -0.186      512
-Normalizer ``est_data``, ``scaled``; ``u_regs``        0          +0.121      21
-BIST read data outputs (``bist_dout``)                 0          +0.323      2
-=====================================================  =========  ==========  ==================
+=======================================================  =======  ==========  =============
+Class (slow corner, setup)                               Failing  Worst (ns)  Below +0.5 ns
+=======================================================  =======  ==========  =============
+Normalizer products (``product_high``, ``product_low``)  22       -0.439      45
+Core reset recovery (``u_core_reset.second``)            9        -0.374      18
+Pair 3 read-out data (``u_sequencer.pair_select``)       1        -0.301      16
+SRAM data inputs (A_DIN)                                 22       -0.217      372
+SRAM reads (A_DOUT to ``read_data``), eight banks        512      -0.186      512
+Normalizer ``est_data``, ``scaled``; ``u_regs``          0        +0.121      21
+BIST read data outputs (``bist_dout``)                   0        +0.323      2
+=======================================================  =======  ==========  =============
 
 The classes have four causes: the SRAM's access time against the new period,
 logic that was synthesized and repaired for 8.333 ns, the core reset's
@@ -67,8 +70,20 @@ The read check at the slow corner is::
     slack = T + L - 1.05 * t_co - t_setup(flop) - u_setup + CRPR
           = 6.667 + L - 6.767 - 0.33 - 0.25 + 0.10 = L - 0.58 ns
 
-so the lead must exceed 0.58 ns at every bank. The grade asks for 0.9 ns,
-which leaves about +0.3 ns on the reads. ``scripts/sram_arcs.py`` prints the
+so the lead that the read path sees must exceed 0.58 ns at every bank. That
+lead is the one between the SRAM's clock and the read_data registers' own
+clock under derate, which in the base was about 0.15 ns less than the bank's
+mean lead. The grade asks 0.9 ns of the read_data registers' mean, which should
+leave about +0.15 ns on the reads (case G1 of the design review).
+
+The tree cannot always give that lead. The clock stage hangs each SRAM on the
+tree net that best fits the target within 400 um of its clock pin, and near
+the east SRAMs no net arrives early enough (round f01: 0.54 to 0.74 ns). The
+clock stage then puts sg13g2_buf_2 buffers, one at a time, ahead of the bank's
+capture gate, which clocks only the read_data registers, until their mean
+arrival leads the SRAM's by 0.9 ns. The reads take the time from the capture
+side, which the two-cycle loop below can spare, and the other SRAM inputs keep
+the lead that the tree gives. ``scripts/sram_arcs.py`` prints the
 SRAM's arcs from its Liberty (clock slew 0.04 ns, data slew 0.1 ns, A_DOUT
 load 7 fF, the larger of rise and fall):
 
@@ -86,7 +101,10 @@ A_WEN       setup          0.497        0.253
 A_REN       setup          0.174        0.132
 ==========  =============  ===========  ==========
 
-The BIST pins (A_BIST_*) have the same arcs as their functional twins.
+The BIST pins (A_BIST_*) have the same arcs as their functional twins, timed
+to A_BIST_CLK, which hangs on the same buffer as A_CLK. A_BIST_EN has no
+timing arc. It comes from one register and changes only while both memory
+enables are held low, and no timing check covers it (case G4).
 
 What the lead costs the SRAM inputs
 -----------------------------------
@@ -96,16 +114,24 @@ From the register's clock, a path into the SRAM has at the slow corner::
 
     T - L - t_setup(pin) - u_setup = 6.667 - 0.9 - t_setup(pin) - 0.25
 
-which is 6.27 ns for A_DIN and A_BM, 6.06 ns for A_ADDR, 5.25 ns for A_REN and
-4.92 ns for A_MEN and A_WEN, clock-to-Q included. Only A_DIN is long: it is the
-accumulate adder (swap select, negation, a 17-bit add and saturation), 6.8 ns
+which is 6.27 ns for A_DIN, 6.06 ns for A_ADDR, 5.34 ns for A_REN and 5.01 ns
+for A_MEN and A_WEN, clock-to-Q included. The functional byte mask (A_BM) is
+tied high with two lanes, so it has no timed path. Only A_DIN is long: it is
+the accumulate adder (swap select, negation, a 17-bit add and saturation), 6.8 ns
 in the base including two hold buffers. Synthesis sees ideal clocks, so it
 builds that adder for the full period unless it is told of the lead.
-``constraints/vce_150_synth.sdc`` gives the SRAM clock pins a latency of
--0.9 ns in synthesis only. In a trial synthesis with it, the A_DIN paths were
-estimated at 6.11 ns against 6.24 ns allowed, for 439 more cells (+0.25% of
-the area). Without it they stood at 7.16 ns. The two files must name the same
-lead.
+``constraints/vce_150_synth.sdc`` gives the SRAM clock pins a latency in
+synthesis only. Synthesis has no derate, so the latency is the lead plus
+0.3 ns, the 5% late derate of a 6 ns path: -1.2 ns. In trial synthesis the
+A_DIN paths were estimated at 7.16 ns without the file, 6.11 ns with -0.9 ns
+and 5.77 ns with -1.2 ns, for about 0.3% more area (cases G2 and G9). Nothing
+but a reading keeps the two files in step.
+
+Read slack and A_DIN slack at one bank add up to what the two-cycle loop
+through the SRAM leaves (SRAM read, read_data, adder, A_DIN), whatever the
+lead (case G3). ``make sram-report`` prints that sum for every bank with the
+read and A_DIN slacks, so a slow adder shows as a short loop, not as a lead to
+tune.
 
 The lead helps hold at the same inputs. At the fast corner the base's lead was
 0.21 to 0.29 ns, about 0.42 of the slow figure, so 0.9 ns should give about
@@ -126,9 +152,11 @@ Pins by group                     A_DIN 287,         A_BIST_DIN 161,
                                   A_BIST_ADDR 72
 ================================  =================  ==================
 
-The base has 1,149 hold buffers, 714 of them on SRAM inputs. The grade should
-therefore need about a fifth of the SRAM padding, mostly on the BIST data and
-byte mask, which one register drives into all eight SRAMs. The hold buffers
+The base has 1,149 hold buffers, 714 of them on SRAM inputs. By this estimate
+the grade should need about 17% of the SRAM padding, mostly on the BIST data
+and byte mask, which one register drives into all eight SRAMs. The estimate
+adds a uniform lead to the base's netlist, so only the grade's own count is a
+result (case G5). The hold buffers
 elsewhere (435 in the base) sit on paths that the period does not change.
 
 Read hold is not at risk: A_DOUT's 2.367 ns at the fast corner dwarfs any lead.
@@ -141,8 +169,10 @@ The products run from ``recip_pair`` through a 16 x 8 multiplier into
 never had to upsize at 8.333 ns: an xnor2_1 with a 0.58 ns slew and an inv_1
 with seven loads cost 1 ns together, and a ripple of seven a21o stages ends the
 add. Synthesis at 6.667 ns estimated these paths at +0.10 ns with the lead
-file, and setup repair at 6.667 ns upsizes the weak drivers. No structural
-change is planned.
+file, and setup repair at 6.667 ns upsizes the weak drivers. Should the class
+still miss, the next attempts are a placement region for the multiplier, then
+targeted upsizing of its first stages, and last a product pipeline stage
+behind an RTL parameter whose default keeps the released netlist (case G16).
 
 Core reset recovery
 -------------------
@@ -154,9 +184,12 @@ through 24 of them, mostly sg13g2_buf_1, for 6.1 ns from the synchronizer to
 
 The grade builds the distribution as the base builds its scan_en tree: once
 the chains are stitched, the loads are taken off the net, clustered by
-place in groups of eight, and buffered one level at a time up to a root beside
-the synchronizer's output gate. 778 loads give 98, 13 and 2 buffers and a root,
-five levels with sg13g2_buf_4 at the leaves and sg13g2_buf_8 above. The nets
+place in groups of at most eight, and buffered one level at a time up to a
+root beside the synchronizer's output gate. 778 loads give 98, 13 and 2
+buffers and a root, four levels with sg13g2_buf_4 at the leaves, sg13g2_buf_8
+above and a sg13g2_buf_16 root. Synthesis may split the reset over several
+inverters of the same gate, so every driven net of over 100 RESET_B pins gets a
+tree of its own. The nets
 and buffers are dont_touch, so repair leaves them alone. At about 0.25 ns a
 level plus wire on the upper levels, the tree should take under 2 ns, against
 a recovery budget of about 6 ns. The same procedure builds both trees, and the
@@ -173,8 +206,8 @@ no change is planned.
 BIST read data
 --------------
 
-The bist_dout outputs have half the period, 3.333 ns, from the mean clock
-arrival. They leave ``u_normalizer.select_data`` through two inverters and the
+The limits give the BIST and scan ports half the period, so the bist_dout
+outputs have 3.333 ns from the mean clock arrival. They leave ``u_normalizer.select_data`` through two inverters and the
 output buffer, with +0.323 ns in the base at 6.667 ns. Nothing is planned, and
 each round reports them.
 
@@ -183,15 +216,41 @@ Rounds and targets
 
 Each round is judged at placement and global route and recorded as f01, f02
 and so on, in ``runs/`` and ``runs/runs.csv``. Detailed routing starts only
-with no overflow and setup within about 0.1 ns. The grade is done when
-``signoff run signoff/vce_150.toml`` gives SIGNOFF PASS and the project's own
-checks pass on its layout: floorplan with the pins in their base places, scan
-chains, clock insertion delay at each corner, TopMetal2, scan shift and
-four-state simulation, and the port models. A class that still misses after
-three recorded attempts goes into ``tb/pending`` with its best figure and
-cause.
+with no overflow and setup within about 0.1 ns. A class that still misses
+after three recorded attempts goes into ``tb/pending`` with its best figure
+and cause, and the best round is then routed and signed off with that class
+open (case G15).
+
+The grade is done when ``signoff run signoff/vce_150.toml`` gives SIGNOFF PASS
+and the project's own checks pass on its layout: floorplan, outline and pins
+against the base (``make check-grade-pins``), scan chains, clock insertion
+delay at each corner, TopMetal2, scan shift and four-state simulation, the
+proof of its final netlist, and the port models.
 
 The figures to watch each round are the lead at each bank and corner (the
 clock stage prints them), the worst slack of each class above, the hold
 buffers by origin (``make added-cells``), and utilization in the fixed outline
-(the base placed 27,054 cells at 54.9%).
+(the base placed 27,054 cells at 54.9%). The base's static drop, 0.042% on VDD
+and 0.061% on VSS, scaled by the 25% higher power, stays near 0.08%
+(case G13).
+
+Release
+-------
+
+The 120 MHz base and ECO layouts must stay those of release 1.0: their final
+DEFs are compared with a clean build of the release commit before each
+release run. The grade's figures are recorded by a sign-off run of their own
+(``--record``), and the release run is ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout, which signs off all three configurations and runs every
+project check. ``make handoff`` builds the grade's views with the base's
+rules, and CI runs the grade's bench, flow through placement, proof and early
+check.
+
+Unchecked
+---------
+
+- The SRAM's Liberty and datasheet give no shortest cycle, only a 0.4 ns
+  pulse width, and 6.667 ns is 0.19 ns above the datasheet's access time at
+  the slow corner. No timing check can show that the SRAM cycles at 150 MHz
+  (case G18).
+- A_BIST_EN is not timed (case G4).
