@@ -7,10 +7,10 @@ grade's period, as the starting point of the grade's plan
 ``build/vce/final/vce.odb`` with its SPEF of each RC corner and the grade's
 functional constraints, one corner per run, and sorted every endpoint with
 less than 0.5 ns of setup slack (slow) or 0.1 ns of hold slack (fast) into a
-class by its two ends (``flow/grade_timing.tcl``). The layout was rebuilt from
-the flow of commit 4e61afb before the run, and its final DEF was byte for byte
-the one that a clean checkout of the release commit 58973e8 builds (MD5
-de4f715ad7eefca962140605c5f8d5db).
+class by its two ends (``flow/grade_timing.tcl``). The layout was rebuilt with the
+grade's changes to the flow scripts (commit 89b0b76) before the run, and its
+final DEF was byte for byte the one that a clean checkout of the release
+commit 58973e8 builds (MD5 de4f715ad7eefca962140605c5f8d5db).
 
 Setup fails at the slow corner on 566 endpoints, worst -0.439 ns, total
 -77.8 ns. Hold passes at the fast corner, worst +0.056 ns (AHB write data).
