@@ -46,7 +46,7 @@ export PDK_ROOT FLOW_HOME
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo "settings $(2)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 
-.PHONY: sram-report grade-plan-timing all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place equiv-final \
+.PHONY: grade-figures sram-report grade-plan-timing all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place equiv-final \
 	check-floorplan check-floorplan-bad check-clock-latency check-clock-latency-bad check-tm2 check-tm2-bad \
 	signoff signoff-quick pictures ci print-tools clean FORCE
 
@@ -161,6 +161,15 @@ timing: $(BUILD)/place/$(DESIGN).odb
 	    STAGE_DB=$< TIMING_MODE=$$mode SDC_FILES="$$([ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT))" \
 	        $(call pnr_run,$(BUILD)/place,timing_$$mode,flow/report.tcl) || exit 1; \
 	done
+
+# Figures of the 120 MHz base and the 150 MHz grade side by side, from the last make signoff
+# RUN names the run in the generated file's first line.
+RUN ?= unnamed
+grade-figures:
+	$(MAKE) --no-print-directory added-cells
+	$(MAKE) --no-print-directory GRADE=150 added-cells
+	$(PYTHON) scripts/grade_figures.py --build build --run $(RUN) > doc/grade_figures.rst.new
+	mv doc/grade_figures.rst.new doc/grade_figures.rst
 
 # SRAM clock lead and SRAM paths of each bank on a stage's database, at the slow and fast corner
 SRAM_STAGE ?= final
