@@ -21,3 +21,4 @@ g04-eco,2026-12-25,58973e8,signoff,1.234,0.00,0.056,none reported (incremental g
 f00,2026-12-25,89b0b76,timing,-0.439,-77.81,0.056,none (release 1.0 layout at 6.667 ns),,515990,56.19
 f01,2026-12-25,89b0b76,global_route,-0.202,-73.31,,2 tracks on 2 edges,,516848,56
 f02,2026-12-25,21c3fd8,signoff,0.215,0.00,0.049,1 track on 1 edge,0,515542,56.17
+f03,2026-12-25,b6b1c21,signoff,0.217,0.00,0.049,1 track on 1 edge,0,515308,56.16

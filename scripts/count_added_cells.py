@@ -200,7 +200,7 @@ def main():
             origin = "SRAM clock buffers"
         elif label.startswith(("clkbuf_", "clkload", "clkinv")):
             origin = "clock trees"
-        elif label in ("input#", "output#", "scan_out_buffer#"):
+        elif label in ("input#", "output#", "scan_out_buffer#") or name.endswith("_pin_buffer"):
             origin = "port buffers"
         elif label.startswith("hold"):
             origin = "hold padding"
