@@ -19,7 +19,7 @@ Sign-off
 ``signoff run signoff/vce_150.toml -D build=build/vce_150_f03`` passed 29
 checks and failed only ``record``, since ``runs/signoff.csv`` had no row for
 vce_150 yet. The recording run and the release run follow on committed
-checkouts (``runs/g05.rst``).
+checkouts (runs g05 and g06).
 
 =====================================  =================
 Figure (sign-off, f03)                 Value
