@@ -16,6 +16,23 @@ vce,setup_slack_ns,1.22671
 vce,synth_cells,21202
 vce,timed_endpoints,22160
 vce,wire_length_um,2.47439e+06
+vce_150,beat_lane_cycles,32
+vce_150,bench_beat_cycles,16
+vce_150,bench_lanes,2
+vce_150,bench_pass_cycles,8192
+vce_150,cell_area_um2,515308
+vce_150,core_area_um2,3.05554e+06
+vce_150,die_area_um2,3.11694e+06
+vce_150,excepted_endpoints,4104
+vce_150,exceptions,16
+vce_150,hold_slack_ns,0.049141
+vce_150,max_delays_ns,16.667
+vce_150,period_ns,6.667
+vce_150,power_mw,87.2535
+vce_150,setup_slack_ns,0.217454
+vce_150,synth_cells,21589
+vce_150,timed_endpoints,22160
+vce_150,wire_length_um,2.44456e+06
 vce_eco,beat_lane_cycles,32
 vce_eco,bench_beat_cycles,16
 vce_eco,bench_lanes,2
