@@ -22,6 +22,9 @@ Outline                         from 54% utilization        the base's core, 2,4
 SRAM clock lead, slow corner    0.5 ns                      0.9 ns, for the read_data registers
 Lead before the tree            none                        an SRAM clock latency in placement
 Core reset distribution         buffered by repair          built trees, fanout 8
+Read capture clock              the bank's tree             up to 8 sg13g2_buf_2 ahead of the capture
+                                                            gate, until the read_data lead is 0.9 ns
+Input pin buffers               as buffer_ports left them   every input's first buffer within 50 um
 Route repair                    nominal SPEF                each corner's SPEF, 30 ps setup margin
 Design file for the bench       ``design.json``             ``design_150.json`` (period 6.667 ns)
 ==============================  ==========================  =========================================
@@ -245,6 +248,16 @@ on a clean checkout, which signs off all three configurations and runs every
 project check. ``make handoff`` builds the grade's views with the base's
 rules, and CI runs the grade's bench, flow through placement, proof and early
 check.
+
+Result
+------
+
+Round f01 left only the SRAM reads failing, and round f02 closed them with the
+later read capture. Round f03 gave every input its own buffer near its pin,
+and the release run g06 signed the grade off (SIGNOFF PASS, 30 checks) with
+setup +0.217 ns at the slow corner and hold +0.049 ns at the fast corner.
+``doc/grade_figures.rst`` sets its figures beside the base's. No class needed
+a second or third attempt, so no RTL change was made.
 
 Unchecked
 ---------

@@ -357,23 +357,75 @@ The ECO's changes count 726 instances against the limit of 1,500, fillers
 included. Use the ECO revision's own views, which carry the moved pins, the
 est nets' repeaters and its constraints.
 
+150 MHz part
+------------
+
+The 150 MHz grade (``vce_150``, :doc:`grade_150`) is a layout of the same RTL
+for clk_core at 6.667 ns. For the chip it differs from the 120 MHz base only
+in its clock period and in its views. Its outline, every pin's place, layer
+and shape, the supply straps and feeds, hclk at 50 MHz, the scan shift mode
+at 25 MHz and the port budgets in ns are the base's. The ECO revision has no
+150 MHz variant: a chip that uses the 150 MHz part takes the estimate bus at
+the west end with the base budgets.
+
+Build its views with ``make gds-150 handoff-150`` and read them back with
+``make check-handoff-150`` and ``make check-port-models-150``. They are
+written to ``build/vce_150/handoff/`` and hold the same files as the base's,
+with ``vce_func.sdc`` at the 6.667 ns period. Its timing models carry the
+grade's own clock tree, which clocks each SRAM up to 1.36 ns and each bank's
+read_data registers up to 0.23 ns apart from the other registers, so time it
+with propagated clocks. Count its budgets from the clock pin plus these mean
+arrivals at its flops:
+
+=========  ==============  ==============
+Corner     clk_core (ns)   hclk (ns)
+=========  ==============  ==============
+slow       1.665           0.945
+typical    1.048           0.606
+fast       0.688           0.414
+=========  ==============  ==============
+
+The clock-to-output figures of ``make check-handoff-150`` are:
+
+==============  ==========  ============  ==========
+Port            Slow (ns)   Typical (ns)  Fast (ns)
+==============  ==========  ============  ==========
+est_data[0]     2.171       1.358         0.892
+est_data[47]    2.287       1.420         0.921
+est_tag[15]     2.175       1.359         0.892
+est_valid       2.246       1.400         0.912
+err_ready       3.014       1.830         1.153
+ahb_readyout    1.663       1.048         0.695
+==============  ==========  ============  ==========
+
+These figures come from ``make check-port-models-150`` and ``make
+check-handoff-150`` in the release run g06 (commit 25e5d8d), on the
+netlist without derates. The SRAM's
+Liberty gives no shortest cycle, and 6.667 ns is 0.19 ns above its access
+time at the slow corner, so no check shows that the SRAMs cycle at 150 MHz.
+The workload draws about 25% more power at 150 MHz (87.3 mW against 70.0 mW)
+for the same energy a pilot period.
+
 Sign-off status
 ---------------
 
-Both revisions are signed off. The release run g04 was ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit 58973e8. It rebuilt
-both revisions from the RTL, the ECO on the base that it had just built, and
-the sign-off command gave SIGNOFF PASS with the release bars on both
-configurations (30 checks passed for vce, 31 for vce_eco). Every project check
-of both revisions passed, and so did every bad input of the checks.
-``tb/pending`` (the list of open items, now kept beside the locked testbench) is empty.
+All three configurations are signed off. The release run g06 was ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 25e5d8d. It
+rebuilt the base from the RTL, the ECO on the base that it had just built, and
+the 150 MHz grade, and the sign-off command gave SIGNOFF PASS with the release
+bars on all three (30 checks passed for vce, 31 for vce_eco and 30 for
+vce_150). Every project check of the three layouts passed, and so did every
+bad input of the checks. The base's and the ECO's final DEFs are byte for
+byte those of release 1.0. ``tb/pending`` (the list of open items, kept beside
+the locked testbench) is empty.
 
 These parts are not measured as the chip will see them:
 
 - The static IR drop is read with the chip's feed points modelled as a VDD
-  and VSS pair of TopMetal2 straps every 151.2 um. Run g04 read 0.042% on VDD
-  and 0.061% on VSS at the workload's activity (70.0 mW for the base and
-  70.1 mW for the ECO revision). Your own straps decide the real figure.
+  and VSS pair of TopMetal2 straps every 151.2 um. Run g06 read 0.042% on VDD
+  and 0.061% on VSS at the workload's activity for the base (70.0 mW), the
+  same for the ECO revision (70.1 mW), and 0.060% and 0.155% for the 150 MHz
+  grade (87.3 mW). Your own straps decide the real figure.
 - The SRAMs are black boxes to DRC and LVS, and the DRC deck did not check
   density.
 - The scan_en tree is timed only by the flow, since sign-off holds scan_en

@@ -22,3 +22,7 @@ f00,2026-12-25,89b0b76,timing,-0.439,-77.81,0.056,none (release 1.0 layout at 6.
 f01,2026-12-25,89b0b76,global_route,-0.202,-73.31,,2 tracks on 2 edges,,516848,56
 f02,2026-12-25,21c3fd8,signoff,0.215,0.00,0.049,1 track on 1 edge,0,515542,56.17
 f03,2026-12-25,b6b1c21,signoff,0.217,0.00,0.049,1 track on 1 edge,0,515308,56.16
+g05,2026-12-25,773b16b,signoff,0.217,0.00,0.049,1 track on 1 edge,0,515308,56.16
+g06,2026-12-25,25e5d8d,signoff,1.227,0.00,0.054,0 (tightest 96%),0,515990,56.19
+g06-eco,2026-12-25,25e5d8d,signoff,1.234,0.00,0.056,none reported (incremental global route),0,517187,56.23
+g06-150,2026-12-25,25e5d8d,signoff,0.217,0.00,0.049,1 track on 1 edge,0,515308,56.16

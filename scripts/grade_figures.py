@@ -124,7 +124,7 @@ def main():
     add("Cell area", [f"{figure(reports[name], 'cell_area_um2'):,.0f} um2" for name, _ in GRADES])
     add("Utilization", [f"{figure(reports[name], 'utilisation_pct'):.2f}%" for name, _ in GRADES])
     add("Power on the workload", [f"{figure(reports[name], 'power_mw'):.1f} mW" for name, _ in GRADES])
-    add("Energy of one pilot period (workload)", [f"{figure(reports[name], 'workload_energy_nj'):,.0f} nJ" for name, _ in GRADES])
+    add("Energy of the workload run", [f"{figure(reports[name], 'workload_energy_nj'):,.0f} nJ" for name, _ in GRADES])
     add("Workload length", [f"{figure(reports[name], 'workload_ns'):,.0f} ns" for name, _ in GRADES])
     for rail in ("VDD", "VSS"):
         values = []
