@@ -58,6 +58,21 @@ proc examples {names} {
   return ", such as [join [lrange $names 0 2] {, }]"
 }
 
+# Collect the shapes of every pin, as layer and box
+proc pin_shapes {block} {
+  set shapes [dict create]
+  foreach bterm [$block getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set shapes [$bterm getName] [lsort $boxes]
+  }
+  return $shapes
+}
+
 # End with the tally
 proc finish {} {
   global failures checked check_name

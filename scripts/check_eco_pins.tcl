@@ -8,21 +8,6 @@ set eco [read_layout $::env(ECO_DEF)]
 set dbu [$base getDbUnitsPerMicron]
 set pitch [expr {round($north_pin_pitch * $dbu)}]
 
-# Collect the shapes of every pin, as layer and box
-proc pin_shapes {block} {
-  set shapes [dict create]
-  foreach bterm [$block getBTerms] {
-    set boxes {}
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    dict set shapes [$bterm getName] [lsort $boxes]
-  }
-  return $shapes
-}
-
 set base_shapes [pin_shapes $base]
 set eco_shapes [pin_shapes $eco]
 set bus [port_list [expr {[info exists ::env(PORT_LIST)] ? $::env(PORT_LIST) : "flow/neighbors/precoder.txt"}]]

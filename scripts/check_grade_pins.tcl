@@ -6,21 +6,6 @@ source scripts/check_eco_common.tcl
 set base [read_layout $::env(BASE_DEF)]
 set grade [read_layout $::env(GRADE_DEF)]
 
-# Collect the shapes of every pin, as layer and box
-proc pin_shapes {block} {
-  set shapes [dict create]
-  foreach bterm [$block getBTerms] {
-    set boxes {}
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    dict set shapes [$bterm getName] [lsort $boxes]
-  }
-  return $shapes
-}
-
 # Compare the die and the core rows' extent
 set base_die [$base getDieArea]
 set grade_die [$grade getDieArea]
