@@ -458,6 +458,15 @@ estimates. Run g01 added about 980 hold buffers this way, most of them on
 scan links and SRAM inputs, and sign-off found 0.048 ns of hold slack
 at the fast corner.
 
+150 MHz grade
+-------------
+
+The 150 MHz grade keeps this floorplan's outline, SRAM arrangement, regions,
+pins and power grid, with the core fixed at the base's size instead of being
+sized from its netlist. Its clock stage differs in the SRAM lead and the read
+capture, and it builds core reset trees beside the scan_en tree. The
+differences and their reasons are in :doc:`grade_150`.
+
 Checking the floorplan
 ----------------------
 
