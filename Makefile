@@ -233,7 +233,7 @@ ECO_CHECKS := equiv-eco check-eco-pins check-eco-freeze check-eco-count check-ec
 BAD_CHECKS := check-clock-latency-bad check-tm2-bad check-eco-pins-bad check-eco-freeze-bad check-eco-count-bad \
 	check-eco-clock-latency-bad check-port-models-bad
 GRADE_CHECKS := equiv-final check-floorplan check-grade-pins check-clock-latency check-tm2 check-handoff-base \
-	check-port-models-base scan-shift four-state check-grade-pins-bad
+	check-port-models-base scan-shift four-state check-grade-lead check-grade-pins-bad check-grade-lead-bad
 GRADE_BUILD := build/$(DESIGN)_150
 
 .PHONY: signoff-base signoff-eco signoff-150 gds-150 scan-shift-eco four-state-eco

@@ -383,11 +383,11 @@ to G24 follow, in the reader's order. Rounds f01 and f02 are in ``runs/``.
      - The synthesis lead and the layout lead are typed in two files, and the
        layout's lead is a result.
      - medium
-     - Both files state how the two figures relate. The read capture lead is
-       enforced at the clock stage, and the SRAM lead is printed every round.
-       Nothing checks that the two files agree.
-     - clock stage log of each round; the agreement of the two files stays
-       open
+     - Both files state how the two figures relate, and a check compares
+       them. The read capture lead is enforced at the clock stage, and the
+       SRAM lead is printed every round.
+     - ``make check-grade-lead`` and its bad input (in CI); clock stage log
+       of each round
    * - G10
      - A reset tree without a cluster cap breaks the fanout limit of 8, and
        its long upper nets cannot be repaired.

@@ -127,8 +127,8 @@ builds that adder for the full period unless it is told of the lead.
 synthesis only. Synthesis has no derate, so the latency is the lead plus
 0.3 ns, the 5% late derate of a 6 ns path: -1.2 ns. In trial synthesis the
 A_DIN paths were estimated at 7.16 ns without the file, 6.11 ns with -0.9 ns
-and 5.77 ns with -1.2 ns, for about 0.3% more area (cases G2 and G9). Nothing
-but a reading keeps the two files in step.
+and 5.77 ns with -1.2 ns, for about 0.3% more area (cases G2 and G9).
+``make check-grade-lead`` fails when the two files part.
 
 Read slack and A_DIN slack at one bank add up to what the two-cycle loop
 through the SRAM leaves (SRAM read, read_data, adder, A_DIN), whatever the

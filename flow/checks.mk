@@ -102,3 +102,12 @@ check-grade-pins: $(BUILD)/final/$(DESIGN).odb
 
 check-grade-pins-bad: $(BUILD)/final/$(DESIGN).odb
 	@tests/cases/grade_pins_bad/run.sh $(GRADE_BASE_DEF) $(BUILD)/final/$(DESIGN).def $(CHECK_OUT)/grade_pins_bad
+
+# The grade's synthesis lead against its layout lead
+.PHONY: check-grade-lead check-grade-lead-bad
+
+check-grade-lead:
+	$(PYTHON) scripts/check_grade_lead.py
+
+check-grade-lead-bad:
+	@tests/cases/grade_lead_bad/run.sh $(CHECK_OUT)/grade_lead_bad

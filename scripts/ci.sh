@@ -54,6 +54,8 @@ step grade-flow make GRADE=150 place
 step grade-equivalence make GRADE=150 equiv-place
 step grade-early signoff run signoff/vce_150.toml --early build/vce_150/place/vce.def --out build/ci/so_150_early
 step grade-floorplan make GRADE=150 check-floorplan
+step grade-lead make check-grade-lead
+step grade-lead-bad-input make check-grade-lead-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
