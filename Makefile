@@ -154,6 +154,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 include flow/handoff.mk
 include flow/checks.mk
 include flow/eco.mk
+include eco/qmap.mk
 
 # Timing of the placed design in both modes, and its global routing
 timing: $(BUILD)/place/$(DESIGN).odb
