@@ -201,6 +201,34 @@ the same cycle as a clearing write stays set. ahb_irq follows
 into hclk, so it changes one clk_core cycle and two to three hclk cycles after
 the register.
 
+QMAP in revision B's change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only change of revision B (sign-off configuration vce_b_eco) adds the
+field QMAP at bit 15 of WINDOW. It selects how the two output bits of a line's
+quadrant scrambler, b0 first and b1 second, give the quarter turn q of a tone
+(see the specification). The table above describes the released design, which
+has no QMAP, so there bit 15 of WINDOW reads as zero and ignores writes.
+
+=====  ====  =====  ==========================================
+Bits   Name  Reset  Fields
+=====  ====  =====  ==========================================
+15     QMAP  0      quarter-turn mapping of the scrambler bits
+=====  ====  =====  ==========================================
+
+====  ======================  ================================
+QMAP  Quarter turn q          q for (b1, b0) = 00, 01, 10, 11
+====  ======================  ================================
+0     2 * b1 + b0             0, 1, 2, 3 (as released)
+1     2 * b1 + (b1 XOR b0)    0, 1, 3, 2 (Gray order)
+====  ======================  ================================
+
+QMAP is part of the datapath register WINDOW, so you can write it only in
+IDLE. A write of WINDOW in any other state gets ERROR and leaves QMAP
+unchanged, and a read of WINDOW returns it. QMAP applies to every line and
+every window tone of each period that starts while it is set. The writable
+bits of WINDOW in the changed design are 0x0007_8FFF.
+
 AHB-Lite timing
 ~~~~~~~~~~~~~~~
 

@@ -65,6 +65,16 @@ this block, and their scrambler must follow the same shift direction, output
 bit, two steps per tone and binary quarter-turn mapping, or the estimates of
 many tones are turned by 90 or 180 degrees. The integration notes repeat this.
 
+The metal-only change of revision B lets software select the mapping with the
+field QMAP, bit 15 of WINDOW, which resets to 0 (see :doc:`interface`)::
+
+    q_d(t) = 2 * b1 + b0              (QMAP = 0, as released)
+    q_d(t) = 2 * b1 + (b1 XOR b0)     (QMAP = 1, Gray order)
+
+The pilot walk stores q as mapped, so the value of QMAP at START holds for
+every line and window tone of the whole period. The vectors above are those of
+QMAP = 0. The released design has no QMAP.
+
 Window
 ~~~~~~
 
