@@ -155,6 +155,7 @@ include flow/handoff.mk
 include flow/checks.mk
 include flow/eco.mk
 include eco/qmap.mk
+include eco/qmap_bench.mk
 
 # Timing of the placed design in both modes, and its global routing
 timing: $(BUILD)/place/$(DESIGN).odb
