@@ -502,6 +502,66 @@ after E + 4 and in the normalizer's select after E + 5. A BIST request sampled
 at the port at edge P reaches the bank's register at P + 1, and its word is in
 bist_dout after P + 6.
 
+Testbench
+---------
+
+The testbench compares every egress beat with the reference model, which
+steps each scrambler bit by bit. The sign-off command runs these twelve runs,
+each selected with +test:
+
+=====================  =====================================================
+Run                    What it covers
+=====================  =====================================================
+workload               a full period of 2,048 beats under a continuous
+                       err_valid, the beat spacing and the pass length
+random, seeds 1 to 3   two periods each of random configuration, reports,
+                       gaps and back-pressure, with COUNT polled
+backtoback             one-beat reports for the same victim and tones
+saturation             both rails, window extremes and the pilot table read
+                       back through the estimates
+ahb                    every register, transfer kind and size, datapath
+                       writes outside IDLE and the interrupt
+resets, traffic        each reset alone in ACCUM and in the pass, and both
+resets, bridge         each reset at every step of a bridge transfer
+bist                   BIST entry in every state and exit into traffic
+period_end             the count and END closing a period
+collisions             the colliding requests of :doc:`interface`
+=====================  =====================================================
+
+The testbench of revision B's metal-only change is this one with
+``eco/qmap_bench.patch`` applied in the copy. The patch gives the testbench
+its own register table, in which WINDOW's writable bits are 0x0007_8FFF, and
+hands QMAP to the model. The random runs then draw QMAP with the rest of
+WINDOW. It adds the run qmap and leaves out random seed 3, because the
+sign-off command takes at most twelve runs. Seed 3 draws the same kinds of
+period as seeds 1 and 2, so its loss costs least, and coverage and mutants
+still reach their bars without it.
+
+The run qmap reads QMAP after reset, writes and reads it back, and checks that
+hresetn keeps it and rst_core_n clears it. It then runs a full period of 512
+reports with QMAP = 0 and one with QMAP = 1, and three short periods at the
+windows that hold tones 1000 and 4095, the last with QMAP = 0 again. In the
+first three periods a write of the other mapping, in CLEAR, ACCUM and PASS in
+turn, must get ERROR and leave WINDOW as it was. Lines 0 to 3 carry the seeds
+of the pilot table, and the quarter turns of each, read back through the
+estimates of one probed victim, must match a table that
+``eco/quarter_turns.py`` derives from the LFSR and the QMAP formula alone. For
+QMAP = 1 the table is:
+
+========  ==========================  =======  =======
+Seed      q(0) to q(7)                q(1000)  q(4095)
+========  ==========================  =======  =======
+0x001     1 0 0 0 3 3 0 0             2        0
+0x400     0 0 0 0 0 1 0 0             1        0
+0x7FF     2 2 2 2 1 0 0 0             0        2
+0x123     2 0 3 0 2 2 1 1             3        0
+========  ==========================  =======  =======
+
+Every released run except ahb must also pass unchanged on the change's
+netlist, since QMAP resets to 0. ``make bench-released-netlist NETLIST=FILE``
+runs them at gate level. ahb fails there by design, because it writes the
+inverse of every value it reads back and so sets QMAP.
+
 Size
 ----
 
