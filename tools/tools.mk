@@ -18,3 +18,6 @@ export PNR_HOOKS := tools/hooks
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 EQUIV_SCRIPT := tools/equiv/equiv.sh
+
+# Synthesis of a metal-only patch onto the spare kinds: liberty, kinds, patch, netlist
+patch_synth_run = tools/synth_patch.sh --lib $(1) --kinds "$(2)" --in $(3) --out $(4)
