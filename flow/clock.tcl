@@ -1,6 +1,7 @@
 # Clock tree of vce
 
 source flow/setup.tcl
+source flow/spares.tcl
 set stage_out $::env(STAGE_OUT)
 
 read_corner_views $timing_corners
@@ -108,12 +109,17 @@ run_hook clock_tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$clock_tree_options
+if {[info exists spare_cluster]} {
+  fix_spare_flops
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 
 # Collect the nets of the clk_core tree with their drivers
+# Only buffers are followed. A clock gate's output stops only when its enable is low, so an
+# SRAM hung on it would miss the accesses that the gate blocks.
 set tree_nets {}
 set pending [list [[$block findBTerm clk_core] getNet]]
 while {[llength $pending]} {
@@ -122,7 +128,7 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^sg13g2_(buf|inv|slgcp)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} continue
     foreach out [$inst getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
         lappend tree_nets [list [$out getNet] $inst [$out getMTerm]]

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set stage_out $::env(STAGE_OUT)
 
 read_views
@@ -15,6 +16,9 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # Spread the cells once, then stitch the chains by place
 global_placement -density $place_density -pad_left 1 -pad_right 1
+if {[info exists spare_cluster]} {
+  insert_spare_cells
+}
 stitch_scan_chains
 
 # Place again with the chains, timing-driven

@@ -246,7 +246,8 @@ proc find_insts {pattern} {
 # Put cells that joined no group into the region where they stand
 # The legalizer keeps regions for their members alone, so a repair buffer left outside the
 # group of the channel that holds it, or dropped over an SRAM beside it, would be thrown out
-# of the channel, often hundreds of microns away.
+# of the channel, often hundreds of microns away. Fixed spare clusters may straddle a region's
+# edge and stay out of every group.
 proc adopt_loose_cells {} {
   global halo_side
   set block [ord::get_db_block]
@@ -269,6 +270,7 @@ proc adopt_loose_cells {} {
   set adopted 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"} continue
+    if {[string match spare* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

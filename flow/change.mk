@@ -1,0 +1,97 @@
+# Metal-only change of revision B
+
+# The change starts from revision B's final database and the patched RTL's netlist, and
+# writes its stages in the build folder of the patched sources.
+CHANGE_BASE := build/$(DESIGN)_b
+CHANGE_BUILD := build/$(DESIGN)_b_eco
+CHANGE_FINAL := $(CHANGE_BUILD)/final
+SPARE_KINDS := sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_and2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+	sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_inv_1 sg13g2_buf_4
+SLOW_CELLS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAM := $(KIT_VIEWS)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+CHANGE_FLOW := flow/config.tcl flow/setup.tcl flow/revision_b.tcl
+
+.PHONY: change change-patch change-timing
+
+# Derive the patch from the two netlists and map it onto the spare kinds
+$(CHANGE_BUILD)/patch/inputs.sha: qmap-synth FORCE
+	@$(call stamp,$(CHANGE_BASE)/final/$(DESIGN).v $(QMAP_BUILD)/synth/$(DESIGN).v scripts/eco_patch.py \
+	    tools/synth_patch.sh tools/tools.mk,CHANGED=$(QMAP_CHANGED) NEW=$(QMAP_NEW) KINDS=$(SPARE_KINDS))
+
+$(CHANGE_BUILD)/patch/patch.tcl: $(CHANGE_BUILD)/patch/inputs.sha
+	$(PYTHON) scripts/eco_patch.py --base $(CHANGE_BASE)/final/$(DESIGN).v --target $(QMAP_BUILD)/synth/$(DESIGN).v \
+	    --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) --hold scan_en --ignore-port 'scan_out*' \
+	    $(foreach register,$(QMAP_CHANGED),--changed '$(register)') $(foreach register,$(QMAP_NEW),--new $(register)) \
+	    --out $(@D) | tee $(@D)/patch.log
+	$(call patch_synth_run,$(SLOW_CELLS),$(SPARE_KINDS),$(@D)/patch.v,$(@D)/patch_mapped.v) | tee $(@D)/patch_synth.log
+	$(PYTHON) scripts/eco_patch.py gates $(@D)/patch_mapped.v $@
+
+change-patch: $(CHANGE_BUILD)/patch/patch.tcl
+
+# Join the patch to spares on revision B's database
+$(CHANGE_BUILD)/edit/inputs.sha: $(CHANGE_BUILD)/patch/patch.tcl $(CHANGE_BASE)/final/$(DESIGN).odb FORCE
+	@$(call stamp,$< $(CHANGE_BUILD)/patch/ports.tcl $(CHANGE_BASE)/final/$(DESIGN).def $(CHANGE_FLOW) \
+	    flow/change_edit.tcl tools/tools.mk,THREADS=$(THREADS))
+
+$(CHANGE_BUILD)/edit/$(DESIGN).odb: $(CHANGE_BUILD)/edit/inputs.sha
+	STAGE_OUT=$(@D) BASE_DB=$(CHANGE_BASE)/final/$(DESIGN).odb GRADE_SETTINGS=flow/revision_b.tcl \
+	    PATCH_PORTS=$(CHANGE_BUILD)/patch/ports.tcl PATCH_GATES=$(CHANGE_BUILD)/patch/patch.tcl \
+	    $(call pnr_run,$(@D),edit,flow/change_edit.tcl)
+
+# Route the edited nets on Metal2 to Metal4 around the held wires
+$(CHANGE_BUILD)/route/inputs.sha: $(CHANGE_BUILD)/edit/$(DESIGN).odb FORCE
+	@$(call stamp,$(CHANGE_BUILD)/edit/$(DESIGN).def $(CHANGE_FLOW) flow/change_route.tcl tools/tools.mk,THREADS=$(THREADS))
+
+$(CHANGE_BUILD)/route/$(DESIGN).def: $(CHANGE_BUILD)/route/inputs.sha
+	STAGE_OUT=$(@D) EDIT_DEF=$(CHANGE_BUILD)/edit/$(DESIGN).def CHANGE_REPORT=$(CHANGE_BUILD)/edit/change.txt \
+	    GRADE_SETTINGS=flow/revision_b.tcl $(call pnr_run,$(@D),route,flow/change_route.tcl)
+
+# Put the routed nets back into the edited layout, then write the final views
+$(CHANGE_FINAL)/inputs.sha: $(CHANGE_BUILD)/route/$(DESIGN).def FORCE
+	@$(call stamp,$< $(CHANGE_BUILD)/edit/$(DESIGN).def scripts/splice_def.py $(CHANGE_FLOW) flow/change_finish.tcl \
+	    tools/tools.mk,THREADS=$(THREADS))
+
+$(CHANGE_FINAL)/$(DESIGN).odb: $(CHANGE_FINAL)/inputs.sha
+	$(PYTHON) scripts/splice_def.py --base $(CHANGE_BUILD)/edit/$(DESIGN).def --routed $(CHANGE_BUILD)/route/$(DESIGN).def \
+	    --nets $(CHANGE_BUILD)/edit/change.txt --original $(CHANGE_BASE)/final/$(DESIGN).def --out $(@D)/spliced.def
+	STAGE_OUT=$(@D) SPLICED_DEF=$(@D)/spliced.def GRADE_SETTINGS=flow/revision_b.tcl \
+	    $(call pnr_run,$(@D),finish,flow/change_finish.tcl)
+
+$(CHANGE_FINAL)/$(DESIGN).gds: $(CHANGE_FINAL)/$(DESIGN).odb flow/merge_gds.py
+	$(call merge_gds,$(CHANGE_FINAL)/$(DESIGN).def,$@) 2>&1 | tee $(CHANGE_FINAL)/merge_gds.log
+
+change: $(CHANGE_FINAL)/$(DESIGN).gds
+
+# Worst slack of revision B and of the change at each corner, in both modes
+change-timing: $(CHANGE_FINAL)/$(DESIGN).odb
+	mkdir -p $(CHANGE_BUILD)/timing
+	for stem in $(CHANGE_BASE)/final $(CHANGE_FINAL); do \
+	    for mode in func shift; do \
+	        label=$$(basename $$(dirname $$stem))_$$mode; \
+	        STAGE_STEM=$$stem/$(DESIGN) TIMING_LABEL=$$label \
+	            SDC_FILES="$$([ $$mode = func ] && echo constraints/vce_func.sdc || echo constraints/vce_shift.sdc) constraints/vce_scan.sdc" \
+	            $(call pnr_run,$(CHANGE_BUILD)/timing,$$label,flow/change_timing.tcl) > /dev/null || exit 1; \
+	        grep '^timing: ' $(CHANGE_BUILD)/timing/$$label.log; \
+	    done; \
+	done
+
+# Spare cells of revision B: every cluster whole and tied, a spare of each kind within 150 um
+# of every placed cell (the reach of the floorplan document), and no tie over eight loads
+SPARE_REACH := 150
+check_spares = $(PYTHON) scripts/check_spares.py --def $(1) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	--lef $(PLATFORM_DIR)/lef/$(SRAM).lef --settings flow/revision_b.tcl --reach $(SPARE_REACH)
+
+.PHONY: check-spares check-spares-bad
+
+check-spares: $(CHANGE_BASE)/final/$(DESIGN).odb
+	$(call check_spares,$(CHANGE_BASE)/final/$(DESIGN).def)
+
+# Bad input: every second cluster taken out, which leaves cells beyond the reach
+check-spares-bad: $(CHANGE_BASE)/final/$(DESIGN).odb
+	mkdir -p $(CHANGE_BASE)/check_bad
+	sed -E '/^ *- spare[0-9]*[02468]_/d' $(CHANGE_BASE)/final/$(DESIGN).def > $(CHANGE_BASE)/check_bad/spares.def
+	if $(call check_spares,$(CHANGE_BASE)/check_bad/spares.def); then \
+	    echo "check-spares-bad: FAIL, the check passed a layout with half its clusters gone"; exit 1; \
+	else \
+	    echo "check-spares-bad: PASS, the check failed on the bad input"; \
+	fi
