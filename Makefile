@@ -46,6 +46,9 @@ export PDK_ROOT FLOW_HOME
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo "settings $(2)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 
+# A stage's constraint files and the project's files that they source
+sdc_inputs = $(1) $(shell sed -n 's|^source \(constraints/[^ ]*\)$$|\1|p' $(1))
+
 .PHONY: grade-figures sram-report grade-plan-timing all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place equiv-final \
 	check-floorplan check-floorplan-bad check-clock-latency check-clock-latency-bad check-tm2 check-tm2-bad \
 	signoff signoff-quick pictures ci print-tools clean FORCE
@@ -54,7 +57,7 @@ all: gds handoff check-floorplan check-clock-latency check-tm2 check-handoff pic
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	@$(call stamp,$(RTL) $(SDC_SYNTH) $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS))
+	@$(call stamp,$(RTL) $(call sdc_inputs,$(SDC_SYNTH)) $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
@@ -66,7 +69,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 
 # Floorplan, pins, scan flops and power grid
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
-	@$(call stamp,$< $(SDC_FUNC) $(FLOW) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(NEIGHBORS) tools/tools.mk,THREADS=$(THREADS))
+	@$(call stamp,$< $(call sdc_inputs,$(SDC_FUNC)) $(FLOW) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(NEIGHBORS) tools/tools.mk,THREADS=$(THREADS))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 	STAGE_OUT=$(@D) NETLIST=$(BUILD)/synth/$(DESIGN).v SDC_FUNC="$(SDC_FUNC)" \
@@ -76,7 +79,7 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 # Placement with the scan chains
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
-	@$(call stamp,$< $(SDC_FUNC) $(FLOW) flow/place.tcl tools/tools.mk,THREADS=$(THREADS))
+	@$(call stamp,$< $(call sdc_inputs,$(SDC_FUNC)) $(FLOW) flow/place.tcl tools/tools.mk,THREADS=$(THREADS))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	STAGE_OUT=$(@D) FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb SDC_FUNC="$(SDC_FUNC)" \
@@ -86,7 +89,7 @@ place: $(BUILD)/place/$(DESIGN).odb
 
 # Clock trees, with setup and hold repaired at both corners
 $(BUILD)/clock/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	@$(call stamp,$< $(SDC_FUNC) $(LAYOUT_FLOW) flow/clock.tcl tools/tools.mk,THREADS=$(THREADS))
+	@$(call stamp,$< $(call sdc_inputs,$(SDC_FUNC)) $(LAYOUT_FLOW) flow/clock.tcl tools/tools.mk,THREADS=$(THREADS))
 
 $(BUILD)/clock/$(DESIGN).odb: $(BUILD)/clock/inputs.sha
 	STAGE_OUT=$(@D) PLACE_DB=$(BUILD)/place/$(DESIGN).odb SDC_FUNC="$(SDC_FUNC)" \
@@ -96,7 +99,7 @@ clock: $(BUILD)/clock/$(DESIGN).odb
 
 # Global routing, with repair on its wires and antenna diodes
 $(BUILD)/global_route/inputs.sha: $(BUILD)/clock/$(DESIGN).odb FORCE
-	@$(call stamp,$< $(SDC_FUNC) $(LAYOUT_FLOW) flow/global_route.tcl tools/tools.mk,THREADS=$(THREADS))
+	@$(call stamp,$< $(call sdc_inputs,$(SDC_FUNC)) $(LAYOUT_FLOW) flow/global_route.tcl tools/tools.mk,THREADS=$(THREADS))
 
 $(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/global_route/inputs.sha
 	STAGE_OUT=$(@D) CLOCK_DB=$(BUILD)/clock/$(DESIGN).odb SDC_FUNC="$(SDC_FUNC)" \
@@ -106,7 +109,7 @@ global-route: $(BUILD)/global_route/$(DESIGN).odb
 
 # Detailed routing
 $(BUILD)/route/inputs.sha: $(BUILD)/global_route/$(DESIGN).odb FORCE
-	@$(call stamp,$< $(SDC_FUNC) $(LAYOUT_FLOW) flow/route.tcl tools/tools.mk,THREADS=$(THREADS))
+	@$(call stamp,$< $(call sdc_inputs,$(SDC_FUNC)) $(LAYOUT_FLOW) flow/route.tcl tools/tools.mk,THREADS=$(THREADS))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	STAGE_OUT=$(@D) GLOBAL_ROUTE_DB=$(BUILD)/global_route/$(DESIGN).odb SDC_FUNC="$(SDC_FUNC)" \
@@ -116,7 +119,7 @@ route: $(BUILD)/route/$(DESIGN).odb
 
 # Repair of what misses on the extracted wires
 $(BUILD)/route_repair/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	@$(call stamp,$< $(SDC_FUNC) $(LAYOUT_FLOW) flow/route_repair.tcl tools/tools.mk,THREADS=$(THREADS))
+	@$(call stamp,$< $(call sdc_inputs,$(SDC_FUNC)) $(LAYOUT_FLOW) flow/route_repair.tcl tools/tools.mk,THREADS=$(THREADS))
 
 $(BUILD)/route_repair/$(DESIGN).odb: $(BUILD)/route_repair/inputs.sha
 	STAGE_OUT=$(@D) ROUTED_DB=$(BUILD)/route/$(DESIGN).odb SDC_FUNC="$(SDC_FUNC)" \

@@ -11,7 +11,7 @@ ECO_FLOW := $(LAYOUT_FLOW) flow/eco.tcl flow/eco_setup.tcl $(NEIGHBORS)
 
 # Pins, repair, incremental routing, fillers, netlist and parasitics
 $(ECO_FINAL)/inputs.sha: $(BUILD)/final/$(DESIGN).odb FORCE
-	@$(call stamp,$< $(SDC_ECO_FUNC) $(ECO_FLOW) tools/tools.mk,THREADS=$(THREADS))
+	@$(call stamp,$< $(call sdc_inputs,$(SDC_ECO_FUNC)) $(ECO_FLOW) tools/tools.mk,THREADS=$(THREADS))
 
 $(ECO_FINAL)/$(DESIGN).odb: $(ECO_FINAL)/inputs.sha
 	STAGE_OUT=$(@D) BASE_STEM=$(BUILD)/final/$(DESIGN) SDC_ECO_FUNC="$(SDC_ECO_FUNC)" \

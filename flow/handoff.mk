@@ -38,7 +38,7 @@ $(HANDOFF_COPIES): %/final/$(DESIGN).odb
 	FINAL_DB=$< HANDOFF_LEF=$@ $(call pnr_run,$*/handoff/work,abstract,flow/handoff_abstract.tcl)
 
 # Timing models, each in a session with only its own corner and that corner's parasitics
-$(HANDOFF_MODELS): %/final/$(DESIGN).odb flow/handoff_model.tcl $(FLOW) $$(call handoff_sdc,$$*,func)
+$(HANDOFF_MODELS): %/final/$(DESIGN).odb flow/handoff_model.tcl $(FLOW) $$(call sdc_inputs,$$(call handoff_sdc,$$*,func))
 	mkdir -p $*/handoff/work
 	for corner in $(HANDOFF_CORNERS); do \
 	    FINAL_DB=$< MODEL_SPEF=$*/final/$(DESIGN)_$$corner.spef HANDOFF_CORNER=$$corner \
@@ -47,7 +47,7 @@ $(HANDOFF_MODELS): %/final/$(DESIGN).odb flow/handoff_model.tcl $(FLOW) $$(call 
 	done
 
 # Constraints of each mode
-$(HANDOFF_SDCS): %/final/$(DESIGN).odb flow/handoff_constraints.tcl $(FLOW) $$(call handoff_sdc,$$*,func) $$(call handoff_sdc,$$*,shift)
+$(HANDOFF_SDCS): %/final/$(DESIGN).odb flow/handoff_constraints.tcl $(FLOW) $$(call sdc_inputs,$$(call handoff_sdc,$$*,func)) $$(call sdc_inputs,$$(call handoff_sdc,$$*,shift))
 	mkdir -p $*/handoff/work
 	FINAL_DB=$< FINAL_STEM=$*/final/$(DESIGN) HANDOFF_SDC=$*/handoff/$(DESIGN)_func.sdc SDC_FILES="$(call handoff_sdc,$*,func)" \
 	    $(call pnr_run,$*/handoff/work,constraints_func,flow/handoff_constraints.tcl)
