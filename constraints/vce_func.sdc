@@ -1,7 +1,13 @@
 # vce functional mode
 
 # Clocks
+# A grade's file sets grade_core_period and then sources this file. Take the period from it and
+# unset it, so that the base's period holds when this file is read again in the same session.
 set core_period 8.333
+if {[info exists grade_core_period]} {
+    set core_period $grade_core_period
+    unset grade_core_period
+}
 set bus_period 20.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name hclk -period $bus_period [get_ports hclk]

@@ -53,8 +53,9 @@ At 120 MHz with 0.25 ns of setup uncertainty, an output with 4.2 ns of budget
 leaves 3.88 ns from the mean clock edge for clock-to-output, the wire and the
 port buffer, and an input with 3.75 ns leaves 4.33 ns to the first register,
 less its setup time. The functional constraints of the ECO are
-``constraints/vce_eco_func.sdc``, which is ``constraints/vce_func.sdc`` with
-these four budgets changed.
+``constraints/vce_eco_func.sdc``, which reads ``constraints/vce_func.sdc`` and
+then sets these four maximum delays again, so every other constraint is the
+base's.
 
 In the base layout the egress registers stand in the normalizer region, at
 x = 890 to 1,040 um and y = 1,100 to 1,220 um. The moved pins are 1,250 to

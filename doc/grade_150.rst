@@ -14,7 +14,8 @@ same flow scripts as the base, in ``build/vce_150``, with these differences:
 ==============================  ==========================  =========================================
 Setting                         120 MHz base                150 MHz grade
 ==============================  ==========================  =========================================
-Functional constraints          ``vce_func.sdc``            ``vce_150_func.sdc`` (period 6.667 ns)
+Functional constraints          ``vce_func.sdc``            ``vce_150_func.sdc``, which takes it
+                                                            with a period of 6.667 ns
 Shift constraints               ``vce_shift.sdc``           ``vce_150_shift.sdc``, which takes it
 Synthesis constraints           the functional ones         also ``vce_150_synth.sdc`` (SRAM lead)
 Outline                         from 54% utilization        the base's core, 2,472.00 x 1,236.06 um
