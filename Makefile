@@ -15,6 +15,20 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # A grade has its own build folder, functional constraints and flow settings; the shift mode
 # runs at 25 MHz in both.
 GRADE ?=
+
+# Revision: empty for the released base, B for revision B with spare cells (make REVISION=B ...)
+# Revision B is the 120 MHz base's netlist and constraints in a build folder of its own, with
+# the flow settings of flow/revision_b.tcl.
+REVISION ?=
+ifeq ($(REVISION),B)
+ifneq ($(GRADE),)
+$(error REVISION=B has no speed grade)
+endif
+BUILD ?= build/$(DESIGN)_b
+else ifneq ($(REVISION),)
+$(error REVISION is empty or B, not $(REVISION))
+endif
+
 ifeq ($(GRADE),)
 BUILD ?= build/$(DESIGN)
 SDC_FUNC ?= constraints/vce_func.sdc constraints/vce_scan.sdc
@@ -32,8 +46,11 @@ GRADE_SETTINGS := flow/grade_150.tcl
 else
 $(error GRADE is empty or 150, not $(GRADE))
 endif
+ifeq ($(REVISION),B)
+GRADE_SETTINGS := flow/revision_b.tcl
+endif
 export GRADE_SETTINGS
-FLOW := flow/config.tcl flow/setup.tcl flow/scan.tcl $(GRADE_SETTINGS)
+FLOW := flow/config.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl $(GRADE_SETTINGS)
 NEIGHBORS := $(wildcard flow/neighbors/*.txt)
 LAYOUT_FLOW := $(FLOW) $(wildcard $(PNR_HOOKS)/*.tcl)
 
@@ -143,13 +160,15 @@ KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 PYTHON ?= python3
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/merge_gds.py
-	$(PYTHON) flow/merge_gds.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) \
+merge_gds = $(PYTHON) flow/merge_gds.py --def $(1) --top $(DESIGN) \
 	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    --lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
 	    --gds $(KIT_VIEWS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT_VIEWS)/sg13g2_sram/gds/$(SRAM).gds \
-	    --out $@ 2>&1 | tee $(BUILD)/final/merge_gds.log
+	    --out $(2)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/merge_gds.py
+	$(call merge_gds,$(BUILD)/final/$(DESIGN).def,$@) 2>&1 | tee $(BUILD)/final/merge_gds.log
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -159,6 +178,7 @@ include flow/checks.mk
 include flow/eco.mk
 include eco/qmap.mk
 include eco/qmap_bench.mk
+include flow/change.mk
 
 # Timing of the placed design in both modes, and its global routing
 timing: $(BUILD)/place/$(DESIGN).odb

@@ -95,3 +95,22 @@ check-spares-bad: $(CHANGE_BASE)/final/$(DESIGN).odb
 	else \
 	    echo "check-spares-bad: PASS, the check failed on the bad input"; \
 	fi
+
+# Own checks of the change's final netlist: its proof against the patched RTL with scan_en
+# held at 0, the released runs but ahb on it, and revision B's clock insertion check
+.PHONY: change-equiv bench-released-change bench-released-change-bad check-change-clock-latency
+
+change-equiv: $(CHANGE_FINAL)/$(DESIGN).odb
+	LANES=$(LANES) RTL_FILES="$(QMAP_RTL)" $(EQUIV_SCRIPT) --netlist $(CHANGE_FINAL)/$(DESIGN).v \
+	    --stages $(QMAP_BUILD)/synth/stages --out $(CHANGE_BUILD)/equiv/final --scan
+
+bench-released-change: $(CHANGE_FINAL)/$(DESIGN).odb
+	$(MAKE) --no-print-directory bench-released-netlist QMAP_NETLIST=$(CHANGE_FINAL)/$(DESIGN).v \
+	    QMAP_NETLIST_OUT=$(CHANGE_BUILD)/sim/released
+
+bench-released-change-bad: $(CHANGE_FINAL)/$(DESIGN).odb
+	$(MAKE) --no-print-directory bench-released-netlist-bad QMAP_NETLIST=$(CHANGE_FINAL)/$(DESIGN).v \
+	    QMAP_NETLIST_OUT=$(CHANGE_BUILD)/sim/released
+
+check-change-clock-latency: $(CHANGE_FINAL)/$(DESIGN).odb
+	@$(call clock_latency,$(CHANGE_FINAL),constraints/vce_func.sdc constraints/vce_scan.sdc,$(call check_logs,$(CHANGE_BUILD)))

@@ -271,7 +271,7 @@ proc insert_spare_cells {} {
       set ties [expr {([llength $inputs] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
       for {set t 0} {$t < $ties} {incr t} {
         set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$t]
-        set net [odb::dbNet_create $block ${prefix}_tie_$t]
+        set net [odb::dbNet_create $block ${prefix}_tie_${t}_net]
         [$tie findITerm $tie_pin] connect $net
         foreach iterm [lrange $inputs [expr {$t * $spare_tie_fanout}] [expr {($t + 1) * $spare_tie_fanout - 1}]] {
           $iterm connect $net

@@ -115,7 +115,7 @@ def main():
         pins = re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', match.group(2))
         for instance, pin in pins:
             connected.setdefault(instance, {})[pin] = net
-        if re.match(r'spare\d+_tie_\d+$', net):
+        if re.match(r'spare\d+_tie_\d+_net$', net):
             loads = [p for p in pins if not re.match(r'spare\d+_tie_\d+$', p[0])]
             if len(loads) > args.tie_fanout:
                 print(f'spares: FAIL, tie net {net} has {len(loads)} loads')
@@ -126,9 +126,9 @@ def main():
             continue
         pins = connected.get(name, {})
         if master.startswith('sg13g2_sdf'):
-            loose = [] if re.match(r'spare\d+_tie_\d+$', pins.get('D', '')) else ['D']
+            loose = [] if re.match(r'spare\d+_tie_\d+_net$', pins.get('D', '')) else ['D']
         else:
-            loose = [pin for pin, net in pins.items() if not re.match(r'spare\d+_tie_\d+$', net)]
+            loose = [pin for pin, net in pins.items() if not re.match(r'spare\d+_tie_\d+_net$', net)]
             if not pins:
                 loose = ['every input']
         if loose:

@@ -1,14 +1,15 @@
 include = ["signoff/vce.limits.toml", "signoff/vce.common.toml"]
 design = "design_b_eco.json"
 
-# Build folders of revision B and its metal-only change (-D base=... -D eco=...)
+# Build folders of revision B and its metal-only change, which trial layouts may replace
+# (-D base=... -D eco=...)
 [vars]
 base = "build/vce_b"
 eco = "build/vce_b_eco"
 
 # The change's netlist is the patched RTL synthesized again
 [files]
-synth = "$eco/synth/vce.v"
+synth = "build/vce_b_eco/synth/vce.v"
 def = "$eco/final/vce.def"
 gds = "$eco/final/vce.gds"
 
