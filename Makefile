@@ -260,8 +260,13 @@ BAD_CHECKS := check-clock-latency-bad check-tm2-bad check-eco-pins-bad check-eco
 GRADE_CHECKS := equiv-final check-floorplan check-grade-pins check-clock-latency check-tm2 check-handoff-base \
 	check-port-models-base scan-shift four-state check-grade-lead check-grade-pins-bad check-grade-lead-bad
 GRADE_BUILD := build/$(DESIGN)_150
+REVISION_B_CHECKS := equiv-final check-floorplan check-clock-latency check-tm2 check-handoff-base \
+	check-port-models-base scan-shift four-state check-spares check-spares-bad
+CHANGE_CHECKS := qmap-changed qmap-changed-bad qmap-turns qmap-turns-bad change-equiv bench-released-change \
+	bench-released-change-bad check-change-clock-latency scan-shift-change four-state-change check-tm2-change \
+	check-handoff-b-eco check-port-models-b-eco
 
-.PHONY: signoff-base signoff-eco signoff-150 gds-150 scan-shift-eco four-state-eco
+.PHONY: signoff-base signoff-eco signoff-150 gds-150 gds-b scan-shift-eco four-state-eco
 
 run_signoff = signoff run signoff/$(1).toml --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 run_checks = for check in $(1); do \
@@ -273,23 +278,42 @@ run_grade_checks = for check in $(GRADE_CHECKS); do \
 	    $(MAKE) --no-print-directory GRADE=150 $$check NETLIST=$(GRADE_BUILD)/final/$(DESIGN).v \
 	        || failed="$$failed $$check(150)"; \
 	done
+run_revision_b_checks = for check in $(REVISION_B_CHECKS); do \
+	    echo "signoff: make REVISION=B $$check"; \
+	    $(MAKE) --no-print-directory REVISION=B $$check NETLIST=build/$(DESIGN)_b/final/$(DESIGN).v \
+	        || failed="$$failed $$check(B)"; \
+	done; \
+	for check in $(CHANGE_CHECKS); do \
+	    echo "signoff: make $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done
 
 # Layout of the 150 MHz grade
 gds-150:
 	$(MAKE) --no-print-directory GRADE=150 gds
 
-signoff: gds eco gds-150
+# Layout of revision B
+gds-b:
+	$(MAKE) --no-print-directory REVISION=B gds
+
+signoff: gds eco gds-150 gds-b change
 	mkdir -p build/signoff
 	failed=""; \
 	( $(call run_signoff,vce) ) & base=$$!; \
 	( $(call run_signoff,vce_eco) ) & eco=$$!; \
 	( $(call run_signoff,vce_150) ) & grade=$$!; \
+	( $(call run_signoff,vce_b) ) & revision_b=$$!; \
+	( $(call run_signoff,vce_b_eco) ) & change=$$!; \
 	wait $$base || failed="$$failed signoff-vce"; \
 	wait $$eco || failed="$$failed signoff-vce_eco"; \
 	wait $$grade || failed="$$failed signoff-vce_150"; \
-	tail -n 40 build/signoff/vce.log build/signoff/vce_eco.log build/signoff/vce_150.log; \
+	wait $$revision_b || failed="$$failed signoff-vce_b"; \
+	wait $$change || failed="$$failed signoff-vce_b_eco"; \
+	tail -n 40 build/signoff/vce.log build/signoff/vce_eco.log build/signoff/vce_150.log \
+	    build/signoff/vce_b.log build/signoff/vce_b_eco.log; \
 	$(call run_checks,$(BASE_CHECKS) $(ECO_CHECKS) $(BAD_CHECKS)); \
 	$(run_grade_checks); \
+	$(run_revision_b_checks); \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 

@@ -483,3 +483,127 @@ to G24 follow, in the reader's order. Rounds f01 and f02 are in ``runs/``.
      - Corrected. The functional byte mask is tied high with two lanes, so
        A_BM has no timed path.
      - a reading of the plan
+
+Findings of revision B's plan review
+------------------------------------
+
+The plan for revision B and its metal-only change (:doc:`revision_b`) was
+given, with the requirements and the work order and nothing else, to a reader
+who had no part in it, with the task of breaking it by concrete cases. The
+reader ran no tools. The cases B1 to B15 follow, in the reader's order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A two-row cluster is about 46 um wide, so a cell at a lattice corner
+       can be up to 166 um from the cluster's farthest spare, over the
+       150 um reach, while a centre-to-centre check passes.
+     - high
+     - Clusters are four rows of at most 24 um, and the lattice keeps every
+       point within 130 um of a cluster centre. The check measures from
+       every placed cell to the nearest spare of each kind.
+     - ``make REVISION=B check-spares`` and its bad input
+   * - B2
+     - One xnor2 and one and2 a cluster cannot serve sixteen lines once the
+       patch takes one form (nand2 and xnor2) for all of them.
+     - high
+     - The cluster holds three nand2, two and2, one xor2 and two xnor2, and
+       the patch is synthesized onto the spare kinds.
+     - change round m01 (all 41 patch gates on spares)
+   * - B3
+     - Random signatures make rare decodes (a WINDOW access) look constant,
+       so a cut can land on a tie net.
+     - medium
+     - A cut net is matched by structure, or proved equal over every
+       combination of a support of up to 22 register outputs and inputs. A
+       net that depends on the new register never matches. The changed
+       registers come from the equivalence-based comparison, and the
+       proofs of the final netlist decide.
+     - ``make qmap-changed``; sign-off's equiv and rtl checks on vce_b_eco
+   * - B4
+     - The XOR replaces a direct flop-to-flop path into the quadrant table,
+       so hold at the fast corner can change.
+     - medium
+     - The change is timed at both corners on its extracted wires, and a
+       miss would take a spare buffer.
+     - sign-off's slack check on vce_b_eco
+   * - B5
+     - If WINDOW were clock-gated, the patch would put qmap behind a gate
+       that no spare flop can reach.
+     - medium
+     - None needed. The target netlist clocks qmap from clk_core with an
+       enable term in its data cone, which the patch maps onto spares.
+     - the patch log of round m01
+   * - B6
+     - The plan never checks where qmap's signals come from, so the
+       register and the pilot's gates can lie beyond the reach of two
+       buffers.
+     - medium
+     - The change places the patch's gates by the mean of their neighbours
+       before it takes spares, so the buffers stand between the register
+       and the quadrant table, and it reports each spare's distance.
+     - round m01; sign-off's antenna and slack checks on vce_b_eco
+   * - B7
+     - An existing net that gains a load can pass the fanout limit of 8.
+     - medium
+     - A cut takes a copy of the signal with room for its new loads, and
+       every edited net is held to 8 loads.
+     - the change's own check; sign-off's electrical check on vce_b_eco
+   * - B8
+     - Routing an edited net again removes its Metal5 wires, and some edits
+       are forced (a net that loses a pin, a tie).
+     - medium
+     - An edited net keeps its Via4 vias and Metal5 wires, and the router
+       joins the net to each kept via through a pin on its Metal4 pad.
+       Nets that lose a pin and ties are edited nets.
+     - sign-off's frozen check (layers) on vce_b_eco
+   * - B9
+     - Metal fill made again would change the masks above Metal4.
+     - medium
+     - None needed. The flow places no metal fill, and the GDS holds the
+       cells and the routed wires alone.
+     - sign-off's drc check on vce_b_eco
+   * - B10
+     - dont_touch blocks every edit of a spare and its tie.
+     - medium
+     - The change clears dont_touch on the spares that it takes and their
+       tie nets, and adds no diode.
+     - round m01
+   * - B11
+     - The equivalence checks cannot pair qmap with a spare flop by name.
+     - medium
+     - Both proofs pair registers by function where names differ, and the
+       unused spare flops have their data tied low.
+     - sign-off's equiv and rtl checks; ``make change-equiv``
+   * - B12
+     - No step runs the testbenches on the change's netlist.
+     - medium
+     - Sign-off's gate simulation runs the patched bench on the final
+       netlist, and ``make bench-released-netlist`` runs the released runs
+       but ``ahb`` on it.
+     - sign-off's gatesim on vce_b_eco; ``make bench-released-change``
+   * - B13
+     - Standard-cell area outside the six rectangles of the plan is not
+       covered by any lattice.
+     - medium
+     - The areas are the free space between the SRAMs and their blockages,
+       found by query, and the check measures every placed cell.
+     - ``make REVISION=B check-spares``
+   * - B14
+     - qmap has 19 loads, not 18.
+     - low
+     - Corrected. The patch's synthesis buffers them with spare buf_4.
+     - round m01
+   * - B15
+     - Nothing guards the released final DEFs against the new steps.
+     - low
+     - Every new step runs only with revision B's settings, and the release
+       run compares the released final DEFs byte for byte.
+     - the release 1.2 run record

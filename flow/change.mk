@@ -114,3 +114,16 @@ bench-released-change-bad: $(CHANGE_FINAL)/$(DESIGN).odb
 
 check-change-clock-latency: $(CHANGE_FINAL)/$(DESIGN).odb
 	@$(call clock_latency,$(CHANGE_FINAL),constraints/vce_func.sdc constraints/vce_scan.sdc,$(call check_logs,$(CHANGE_BUILD)))
+
+# Hand-off views of the change, with the base's constraints
+$(eval $(call handoff_revision,b-eco,CHANGE_BUILD))
+
+# Scan shift, four-state and TopMetal2 checks on the change's final layout
+.PHONY: scan-shift-change four-state-change check-tm2-change
+
+scan-shift-change four-state-change: %-change: $(CHANGE_FINAL)/$(DESIGN).odb
+	$(MAKE) --no-print-directory $* NETLIST=$(CHANGE_FINAL)/$(DESIGN).v CHAIN_REPORT=$(CHANGE_BASE)/place/place.log \
+	    SIM_OUT=$(CHANGE_BUILD)/sim/final
+
+check-tm2-change: $(CHANGE_FINAL)/$(DESIGN).gds
+	$(PYTHON) scripts/check_tm2.py $<

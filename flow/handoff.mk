@@ -6,7 +6,7 @@
 # folder, and the folder decides the constraints, because flow/eco.mk, which names the ECO folder,
 # is read after this file.
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_CHECKS := build/handoff_checks$(if $(GRADE),_$(GRADE))
+HANDOFF_CHECKS := build/handoff_checks$(if $(GRADE),_$(GRADE))$(if $(REVISION),_$(REVISION))
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),%/handoff/$(DESIGN)_$(corner).lib)
 HANDOFF_COPIES := %/handoff/$(DESIGN).v $(foreach corner,$(HANDOFF_CORNERS),%/handoff/$(DESIGN)_$(corner).spef)
 HANDOFF_SDCS := %/handoff/$(DESIGN)_func.sdc %/handoff/$(DESIGN)_shift.sdc
@@ -74,22 +74,27 @@ $(eval $(call handoff_revision,base,BUILD))
 $(eval $(call handoff_revision,eco,ECO_BUILD))
 
 .PHONY: handoff check-handoff check-handoff-bad check-port-models check-port-models-bad handoff-150 \
-	check-handoff-150 check-port-models-150
+	check-handoff-150 check-port-models-150 handoff-b check-handoff-b check-port-models-b
 
-handoff: handoff-base handoff-eco handoff-150
+handoff: handoff-base handoff-eco handoff-150 handoff-b handoff-b-eco
+
+# Views of revision B, by a make of its own, and of its change, whose targets flow/change.mk adds
+handoff-b check-handoff-b check-port-models-b: %-b:
+	$(MAKE) --no-print-directory REVISION=B $*-base
 
 # Views of the 150 MHz grade, by a make of its own
 handoff-150 check-handoff-150 check-port-models-150: %-150:
 	$(MAKE) --no-print-directory GRADE=150 $*-base
 
 # Read the views back as the chip will read them
-check-handoff: check-handoff-base check-handoff-eco check-handoff-150
+check-handoff: check-handoff-base check-handoff-eco check-handoff-150 check-handoff-b check-handoff-b-eco
 
 check-handoff-bad: handoff-base
 	@tests/cases/check_handoff_bad/run.sh $(BUILD)/handoff $(HANDOFF_CHECKS)/check_handoff_bad
 
 # Compare the port paths of the timing models with flat timing of the layout
-check-port-models: check-port-models-base check-port-models-eco check-port-models-150
+check-port-models: check-port-models-base check-port-models-eco check-port-models-150 check-port-models-b \
+	check-port-models-b-eco
 
 check-port-models-bad: handoff-base
 	@TIMING_SESSION='$(call pnr_run,$$1,$$2,$$3)' tests/cases/port_models_bad/run.sh $(BUILD)/handoff \

@@ -57,6 +57,17 @@ step grade-floorplan make GRADE=150 check-floorplan
 step grade-lead make check-grade-lead
 step grade-lead-bad-input make check-grade-lead-bad
 
+# Revision B: the flow through placement with its spares, the early check and the floorplan check
+step revision-b-flow make REVISION=B place
+step revision-b-early signoff run signoff/vce_b.toml --early build/vce_b/place/vce.def --out build/ci/so_b_early
+step revision-b-floorplan make REVISION=B check-floorplan
+
+# The metal-only change: its patched sources, bench, coverage and mutants, and the quarter turns
+step change-sources make qmap-sources
+step change-function signoff run signoff/vce_b_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/so_b_eco_function
+step change-turns make qmap-turns
+step change-turns-bad-input make qmap-turns-bad
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -58,7 +58,8 @@ foreach file $::env(LATENCY_SDC) {
 set_propagated_clock [all_clocks]
 
 # Check that the SPEF annotates every driven net
-# Outputs with no net, such as those of spare cells, have no wire to annotate and are left out.
+# Outputs with no net or no load, such as those of spare cells and of logic that a metal-only
+# change left without a load, have no wire to annotate and are left out.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -77,7 +78,12 @@ foreach line [split $annotation "\n"] {
   set pin [string trim $line]
   if {!$listing || $pin eq ""} continue
   set object [get_pins -quiet $pin]
-  if {$object ne "" && [get_nets -quiet -of_objects $object] in {"" NULL}} {
+  if {$object eq ""} continue
+  set net [get_nets -quiet -of_objects $object]
+  if {$net in {"" NULL}} {
+    incr open_outputs
+  } elseif {![llength [get_pins -quiet -of_objects $net -filter "direction==input"]] &&
+      ![llength [get_ports -quiet -of_objects $net -filter "direction==output"]]} {
     incr open_outputs
   }
 }
@@ -85,7 +91,7 @@ if {$whole} {
   set unannotated [expr {$unannotated - $open_outputs}]
 }
 verdict [expr {$whole && $partial && $unannotated == 0 && $partly == 0}] "$corner annotation" \
-    [expr {$whole && $partial ? "$unannotated drivers without parasitics, $partly partly without, $open_outputs open outputs left out" : "no annotation report"}]
+    [expr {$whole && $partial ? "$unannotated drivers without parasitics, $partly partly without, $open_outputs outputs without a load left out" : "no annotation report"}]
 
 # Measure the late arrival of the rising edge at every register and SRAM clock pin
 # The arrival includes the constraints' late derate, so it is the insertion delay as the
