@@ -1,6 +1,7 @@
 # Hand-off abstract and netlist check of vce
 
 source flow/setup.tcl
+source scripts/annotation.tcl
 set views $::env(HANDOFF_DIR)
 set out $::env(CHECK_OUT)
 set failures 0
@@ -152,7 +153,7 @@ foreach bterm [$block getBTerms] {
 set wire_sums {}
 foreach corner {slow typical fast} {
   read_spef $views/${design}_$corner.spef
-  with_output_to_variable annotation {report_parasitic_annotation}
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   set sum 0.0
   foreach name $port_nets {
     with_output_to_variable report [list report_net -digits 6 $name]
@@ -162,9 +163,10 @@ foreach corner {slow typical fast} {
     set sum [expr {$sum + $wire}]
   }
   dict set wire_sums $corner $sum
-  set annotated [regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]
+  set counts [loaded_unannotated $annotation]
+  set annotated [expr {[llength $counts] && [lindex $counts 0] == 0 && [lindex $counts 1] == 0}]
   verdict $annotated "parasitics $corner" \
-      [expr {$annotated ? "${design}_$corner.spef annotates every net" : [string map {\n { }} [string trim $annotation]]}]
+      [expr {$annotated ? "${design}_$corner.spef annotates every loaded net ([lindex $counts 2] outputs without a load left out)" : "unannotated drivers: [expr {[llength $counts] ? $counts : {no report}}]"}]
 }
 foreach corner {slow fast} {
   set ratio [expr {[dict get $wire_sums $corner] / [dict get $wire_sums typical]}]

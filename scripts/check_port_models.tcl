@@ -1,6 +1,7 @@
 # Port path timing of vce, flat or through its model
 
 source flow/config.tcl
+source scripts/annotation.tcl
 set views $::env(PORT_VIEWS)
 set corner $::env(PORT_CORNER)
 set role $::env(PORT_ROLE)
@@ -18,9 +19,10 @@ if {$role eq "layout"} {
   read_verilog $views/$design.v
   link_design $design
   read_spef $views/${design}_$corner.spef
-  with_output_to_variable annotation report_parasitic_annotation
-  if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
-    error "check_port_models: ${design}_$corner.spef leaves nets without parasitics: $annotation"
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set counts [loaded_unannotated $annotation]
+  if {![llength $counts] || [lindex $counts 0] != 0 || [lindex $counts 1] != 0} {
+    error "check_port_models: ${design}_$corner.spef leaves loaded nets without parasitics: [expr {[llength $counts] ? $counts : {no report}}]"
   }
 } else {
   # Place the model as the one cell of a top level with the block's own ports

@@ -1,5 +1,6 @@
 # Clock insertion delay check of vce
 
+source scripts/annotation.tcl
 source flow/setup.tcl
 set corner $::env(LATENCY_CORNER)
 set limit 2.7
@@ -58,40 +59,13 @@ foreach file $::env(LATENCY_SDC) {
 set_propagated_clock [all_clocks]
 
 # Check that the SPEF annotates every driven net
-# Outputs with no net or no load, such as those of spare cells and of logic that a metal-only
-# change left without a load, have no wire to annotate and are left out.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set whole [regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-set partial [regexp {Found (\d+) partially unannotated drivers} $annotation -> partly]
-set open_outputs 0
-set listing 0
-foreach line [split $annotation "\n"] {
-  if {[regexp {Found \d+ unannotated drivers} $line]} {
-    set listing 1
-    continue
-  }
-  if {[regexp {Found \d+ partially} $line]} {
-    set listing 0
-  }
-  set pin [string trim $line]
-  if {!$listing || $pin eq ""} continue
-  set object [get_pins -quiet $pin]
-  if {$object eq ""} continue
-  set net [get_nets -quiet -of_objects $object]
-  if {$net in {"" NULL}} {
-    incr open_outputs
-  } elseif {![llength [get_pins -quiet -of_objects $net -filter "direction==input"]] &&
-      ![llength [get_ports -quiet -of_objects $net -filter "direction==output"]]} {
-    incr open_outputs
-  }
-}
-if {$whole} {
-  set unannotated [expr {$unannotated - $open_outputs}]
-}
-verdict [expr {$whole && $partial && $unannotated == 0 && $partly == 0}] "$corner annotation" \
-    [expr {$whole && $partial ? "$unannotated drivers without parasitics, $partly partly without, $open_outputs outputs without a load left out" : "no annotation report"}]
+set counts [loaded_unannotated $annotation]
+lassign $counts unannotated partly left_out
+verdict [expr {[llength $counts] && $unannotated == 0 && $partly == 0}] "$corner annotation" \
+    [expr {[llength $counts] ? "$unannotated drivers without parasitics, $partly partly without, $left_out outputs without a load left out" : "no annotation report"}]
 
 # Measure the late arrival of the rising edge at every register and SRAM clock pin
 # The arrival includes the constraints' late derate, so it is the insertion delay as the
