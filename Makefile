@@ -353,7 +353,7 @@ scan-shift-eco four-state-eco: %-eco: $(ECO_FINAL)/$(DESIGN).odb
 	$(MAKE) --no-print-directory $* NETLIST=$(ECO_FINAL)/$(DESIGN).v SIM_OUT=$(ECO_BUILD)/sim/final
 
 # Pictures
-pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png doc/layout_150.png
+pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png doc/layout_150.png doc/layout_b.png
 
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_WIRES=false \
@@ -369,6 +369,10 @@ doc/layout_eco.png: $(ECO_FINAL)/$(DESIGN).odb
 
 doc/layout_150.png: gds-150
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GRADE_BUILD)/final/$(DESIGN).def PICTURE_WIRES=true PICTURE_SUPPLY=false \
+	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
+
+doc/layout_b.png: gds-b
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(DESIGN)_b/place/$(DESIGN).def PICTURE_WIRES=false PICTURE_SUPPLY=false \
 	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
 
 # Integration checks

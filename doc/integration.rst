@@ -406,6 +406,66 @@ time at the slow corner, so no check shows that the SRAMs cycle at 150 MHz.
 The workload draws about 25% more power at 150 MHz (87.3 mW against 70.0 mW)
 for the same energy a pilot period.
 
+Revision B and its change
+-------------------------
+
+Revision B (``vce_b``, :doc:`revision_b`) is the 120 MHz base laid out again
+with spare cells, for a chip that may need a functional change after its base
+masks are made. Its outline, every pin's place, layer and shape, the supply
+straps and feeds, the clocks, the modes and the port budgets are the base's,
+and the estimate bus is at the west end of the north edge. The metal-only
+change (``vce_b_eco``) uses those masks up to Via4 unchanged, with new Metal1
+to Metal4 and Via1 to Via3. Both are built from the same RTL commit as the
+base, the change with the patch ``eco/qmap_rtl.patch``.
+
+Revision B holds 114 clusters of 27 spare cells (3,078 cells, 41,782 um2),
+spread over the middle column, the north band and the four channels so that
+every placed cell has a spare of each kind within 150 um. A cluster holds two
+scan flops with reset (on the clk_core tree, the core reset tree, scan_en and
+a clk_core chain, with D tied low), two mux2, three nand2, two and2, two nor2,
+an a21oi, an o21ai, an xor2, two xnor2, two inverters, two buf_4 and two
+antenna diodes, with their inputs on five tie-low cells and their outputs
+open. The spare cells are named ``spareN_KIND_K`` by cluster; the spare flops
+lengthen the core scan chains by 228 flops in all.
+
+The change adds QMAP at bit 15 of WINDOW. At the registers it adds one
+register (the spare flop ``spare82_sdfrbpq_1_0`` holds qmap, reset to 0, on
+scan chain place unchanged), changes the data of ``u_pilot.quadrants[31]``'s
+16 even bits and of ``u_regs.bridge_rdata[15]``, and leaves every other
+register as it was. Every released testbench run but the register run
+passes on its netlist, since QMAP resets to 0.
+
+Build the views with ``make gds-b change handoff-b handoff-b-eco`` and read
+them back with ``make check-handoff-b check-handoff-b-eco`` and ``make
+check-port-models-b check-port-models-b-eco``. They are written to
+``build/vce_b/handoff/`` and ``build/vce_b_eco/handoff/`` and hold the same
+files as the base's, with the base's constraints. The clock-to-output figures
+of the hand-off checks are:
+
+==============  ===================  ===================  ===================
+Port            Slow, B / change     Typical, B / change  Fast, B / change
+                (ns)                 (ns)                 (ns)
+==============  ===================  ===================  ===================
+est_data[0]     2.303 / 2.387        1.435 / 1.518        0.947 / 1.027
+est_data[47]    2.662 / 2.742        1.657 / 1.732        1.096 / 1.165
+est_tag[15]     2.312 / 2.397        1.440 / 1.524        0.950 / 1.029
+est_valid       2.619 / 2.698        1.637 / 1.712        1.086 / 1.155
+err_ready       2.894 / 2.979        1.766 / 1.849        1.130 / 1.209
+ahb_readyout    1.732 / 1.785        1.088 / 1.144        0.719 / 0.770
+==============  ===================  ===================  ===================
+
+The change's outputs come out 0.05 to 0.09 ns later in its models, although
+no output path changed. The change's final database is read from its DEF, and
+its SPEF is extracted from that, as sign-off extracts every layout. The flow's
+other final databases come straight from the router, and their extraction
+gives vias and wires less resistance: 54 ohm against 254 ohm on
+``u_pilot.lfsr[0][2]`` of revision B, and 552 against 984 ohm on the clock
+root net. Sign-off reads both layouts alike and gives them the same setup
+slack to within 1 ps. The cause was not traced, and the views of ``vce``,
+``vce_eco``, ``vce_150`` and ``vce_b`` carry the lower resistance. These
+figures come from ``make check-handoff-b`` and ``make check-handoff-b-eco`` on
+the layouts of the release run g07.
+
 Sign-off status
 ---------------
 

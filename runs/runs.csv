@@ -26,3 +26,9 @@ g05,2026-12-25,773b16b,signoff,0.217,0.00,0.049,1 track on 1 edge,0,515308,56.16
 g06,2026-12-25,25e5d8d,signoff,1.227,0.00,0.054,0 (tightest 96%),0,515990,56.19
 g06-eco,2026-12-25,25e5d8d,signoff,1.234,0.00,0.056,none reported (incremental global route),0,517187,56.23
 g06-150,2026-12-25,25e5d8d,signoff,0.217,0.00,0.049,1 track on 1 edge,0,515308,56.16
+k01,2026-12-25,5c12c25 (working tree),route,1.293,0.00,0.028,not read,0,,57
+k02,2026-12-25,5c12c25 (working tree),route,1.186,0.00,0.020,not read,0,,58
+k03,2026-12-25,385dc89,signoff,1.063,0.00,0.007,not read,0,,58
+k04,2026-12-26,9d0575b,signoff,1.165,0.00,0.047,1 congestion marker,0,563075,57.73
+m01,2026-12-25,385dc89,signoff,,,,incremental,0,,
+m02,2026-12-26,9d0575b,signoff,1.164,0.00,0.046,incremental,0,563075,57.73
