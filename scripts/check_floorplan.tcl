@@ -131,12 +131,19 @@ set die_y1 [expr {[$die yMax] / $dbu}]
 # Check the utilization at first placement
 # The core is sized for the target before any repair. Rounding the height to a row moves
 # the result by under 0.2 points, and the buffers of the first repairs add up to 2 points.
+# Spare cells count as standard cells, since they take their rows for good.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  if {[string match spare* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  }
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
@@ -148,7 +155,8 @@ set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [expr {100.0 * $target_utilization}]
 verdict [expr {$utilization >= $target - 0.5 && $utilization <= $target + 2.5}] utilization \
-    [format "%.2f%% against %.0f%% (-0.5 to +2.5 points)" $utilization $target]
+    [format "%.2f%% against %.0f%% (-0.5 to +2.5 points), %.2f points of it in %d spare cells" $utilization $target \
+        [expr {100.0 * $spare_area / $core_area}] $spare_cells]
 
 # Check the outline's aspect
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -310,7 +318,8 @@ foreach inst [$block getInsts] {
     dict set domain $inst [clock_port [[$inst findITerm CLK] getNet]]
   }
 }
-verdict [expr {$plain == 0}] scan_flops "[llength $flops] scan flops, $plain plain flops"
+set spare_flops [llength [lsearch -all -glob [lmap inst $flops {$inst getName}] spare*]]
+verdict [expr {$plain == 0}] scan_flops "[llength $flops] scan flops, $spare_flops of them spares, $plain plain flops"
 
 # Trace the eight chains from scan_in to scan_out
 set visited [dict create]
