@@ -464,7 +464,7 @@ root net. Sign-off reads both layouts alike and gives them the same setup
 slack to within 1 ps. The cause was not traced, and the views of ``vce``,
 ``vce_eco``, ``vce_150`` and ``vce_b`` carry the lower resistance. These
 figures come from ``make check-handoff-b`` and ``make check-handoff-b-eco`` on
-the layouts of the release run g07.
+the layouts of the release run g08.
 
 Sign-off status
 ---------------

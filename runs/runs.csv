@@ -32,3 +32,5 @@ k03,2026-12-25,385dc89,signoff,1.063,0.00,0.007,not read,0,,58
 k04,2026-12-26,9d0575b,signoff,1.165,0.00,0.047,1 congestion marker,0,563075,57.73
 m01,2026-12-25,385dc89,signoff,,,,incremental,0,,
 m02,2026-12-26,9d0575b,signoff,1.164,0.00,0.046,incremental,0,563075,57.73
+g07,2026-12-26,96fda4e,signoff,1.165,0.00,0.047,1 congestion marker,0,563075,57.73
+g07-change,2026-12-26,96fda4e,signoff,1.164,0.00,0.046,incremental,0,563075,57.73

@@ -51,3 +51,37 @@ vce_eco,setup_slack_ns,1.23415
 vce_eco,synth_cells,21202
 vce_eco,timed_endpoints,22160
 vce_eco,wire_length_um,2.56797e+06
+vce_b,beat_lane_cycles,32
+vce_b,bench_beat_cycles,16
+vce_b,bench_lanes,2
+vce_b,bench_pass_cycles,8192
+vce_b,cell_area_um2,563075
+vce_b,core_area_um2,3.05554e+06
+vce_b,die_area_um2,3.11694e+06
+vce_b,excepted_endpoints,4560
+vce_b,exceptions,16
+vce_b,hold_slack_ns,0.046538
+vce_b,max_delays_ns,18.333
+vce_b,period_ns,8.333
+vce_b,power_mw,72.6941
+vce_b,setup_slack_ns,1.16456
+vce_b,synth_cells,21202
+vce_b,timed_endpoints,23072
+vce_b,wire_length_um,2.57452e+06
+vce_b_eco,beat_lane_cycles,32
+vce_b_eco,bench_beat_cycles,16
+vce_b_eco,bench_lanes,2
+vce_b_eco,bench_pass_cycles,8192
+vce_b_eco,cell_area_um2,563075
+vce_b_eco,core_area_um2,3.05554e+06
+vce_b_eco,die_area_um2,3.11694e+06
+vce_b_eco,excepted_endpoints,4564
+vce_b_eco,exceptions,16
+vce_b_eco,hold_slack_ns,0.046285
+vce_b_eco,max_delays_ns,18.333
+vce_b_eco,period_ns,8.333
+vce_b_eco,power_mw,72.6963
+vce_b_eco,setup_slack_ns,1.16405
+vce_b_eco,synth_cells,21218
+vce_b_eco,timed_endpoints,23074
+vce_b_eco,wire_length_um,2.58564e+06
