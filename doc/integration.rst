@@ -469,15 +469,16 @@ the layouts of the release run g08.
 Sign-off status
 ---------------
 
-All three configurations are signed off. The release run g06 was ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 25e5d8d. It
-rebuilt the base from the RTL, the ECO on the base that it had just built, and
-the 150 MHz grade, and the sign-off command gave SIGNOFF PASS with the release
-bars on all three (30 checks passed for vce, 31 for vce_eco and 30 for
-vce_150). Every project check of the three layouts passed, and so did every
-bad input of the checks. The base's and the ECO's final DEFs are byte for
-byte those of release 1.0. ``tb/pending`` (the list of open items, kept beside
-the locked testbench) is empty.
+All five configurations are signed off. The release run g08 was ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit a40c431. It
+rebuilt the base from the RTL, the ECO on the base that it had just built, the
+150 MHz grade, revision B and the metal-only change on it, and the sign-off
+command gave SIGNOFF PASS with the release bars on all five (30 checks passed
+for vce, 31 for vce_eco, 30 for vce_150, 30 for vce_b and 31 for vce_b_eco).
+Every project check of the five layouts passed, and so did every bad input of
+the checks. The final DEFs of vce, vce_eco and vce_150 are byte for byte those
+of release 1.1. ``tb/pending`` (the list of open items, kept beside the
+locked testbench) is empty.
 
 These parts are not measured as the chip will see them:
 
@@ -485,7 +486,8 @@ These parts are not measured as the chip will see them:
   and VSS pair of TopMetal2 straps every 151.2 um. Run g06 read 0.042% on VDD
   and 0.061% on VSS at the workload's activity for the base (70.0 mW), the
   same for the ECO revision (70.1 mW), and 0.060% and 0.155% for the 150 MHz
-  grade (87.3 mW). Your own straps decide the real figure.
+  grade (87.3 mW). Run g08 read 0.043% for revision B and its change
+  (72.7 mW). Your own straps decide the real figure.
 - The SRAMs are black boxes to DRC and LVS, and the DRC deck did not check
   density.
 - The scan_en tree is timed only by the flow, since sign-off holds scan_en

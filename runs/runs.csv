@@ -34,3 +34,8 @@ m01,2026-12-25,385dc89,signoff,,,,incremental,0,,
 m02,2026-12-26,9d0575b,signoff,1.164,0.00,0.046,incremental,0,563075,57.73
 g07,2026-12-26,96fda4e,signoff,1.165,0.00,0.047,1 congestion marker,0,563075,57.73
 g07-change,2026-12-26,96fda4e,signoff,1.164,0.00,0.046,incremental,0,563075,57.73
+g08,2026-12-26,a40c431,signoff,1.227,0.00,0.054,0 (tightest 96%),0,515990,56.19
+g08-eco,2026-12-26,a40c431,signoff,1.234,0.00,0.056,none reported (incremental global route),0,517187,56.23
+g08-150,2026-12-26,a40c431,signoff,0.217,0.00,0.049,1 track on 1 edge,0,515308,56.16
+g08-b,2026-12-26,a40c431,signoff,1.165,0.00,0.047,1 congestion marker,0,563075,57.73
+g08-change,2026-12-26,a40c431,signoff,1.164,0.00,0.046,incremental,0,563075,57.73
