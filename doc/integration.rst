@@ -460,8 +460,10 @@ its SPEF is extracted from that, as sign-off extracts every layout. The flow's
 other final databases come straight from the router, and their extraction
 gives vias and wires less resistance: 54 ohm against 254 ohm on
 ``u_pilot.lfsr[0][2]`` of revision B, and 552 against 984 ohm on the clock
-root net. Sign-off reads both layouts alike and gives them the same setup
-slack to within 1 ps. The cause was not traced, and the views of ``vce``,
+root net. The difference lies in the vias, about 20 ohm a via from the DEF,
+as the technology LEF gives it, and about 2 ohm from the router's database,
+where that value comes from was not traced. Sign-off reads both layouts alike
+and gives them the same setup slack to within 1 ps. The views of ``vce``,
 ``vce_eco``, ``vce_150`` and ``vce_b`` carry the lower resistance. These
 figures come from ``make check-handoff-b`` and ``make check-handoff-b-eco`` on
 the layouts of the release run g08.
