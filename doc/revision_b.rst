@@ -31,7 +31,8 @@ through a chain of 24 slew-repair buffers on the core reset, and a planned
 tree has a known leaf for every spare flop. Route repair on each corner's SPEF
 is also the grade's. The base's own route repair counts port budgets from
 clock arrivals read before the wires and times the slow corner on nominal
-capacitance, and the grade's setting times the wires as sign-off does. The
+capacitance, and the grade's setting times each corner's extraction, which
+still gives the vias less resistance than sign-off's (``doc/integration.rst``). The
 grade's SRAM lead, read capture buffers and input pin buffers serve only its
 shorter period and are not taken.
 
