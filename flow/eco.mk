@@ -5,7 +5,7 @@ ECO_BUILD ?= build/$(DESIGN)_eco
 ECO_FINAL := $(ECO_BUILD)/final
 SDC_ECO_FUNC ?= constraints/vce_eco_func.sdc constraints/vce_scan.sdc
 SDC_ECO_SHIFT ?= $(SDC_SHIFT)
-ECO_FLOW := $(LAYOUT_FLOW) flow/eco.tcl flow/eco_setup.tcl $(NEIGHBORS)
+ECO_FLOW := $(LAYOUT_FLOW) flow/eco.tcl flow/eco_setup.tcl flow/extract.tcl $(NEIGHBORS)
 
 .PHONY: eco eco-timing equiv-eco
 
@@ -13,8 +13,12 @@ ECO_FLOW := $(LAYOUT_FLOW) flow/eco.tcl flow/eco_setup.tcl $(NEIGHBORS)
 $(ECO_FINAL)/inputs.sha: $(BUILD)/final/$(DESIGN).odb FORCE
 	@$(call stamp,$< $(call sdc_inputs,$(SDC_ECO_FUNC)) $(ECO_FLOW) tools/tools.mk,THREADS=$(THREADS))
 
+# The base is extracted again with the platform's via values, on which the ECO was designed;
+# the base's own SPEF files carry the technology LEF's.
 $(ECO_FINAL)/$(DESIGN).odb: $(ECO_FINAL)/inputs.sha
-	STAGE_OUT=$(@D) BASE_STEM=$(BUILD)/final/$(DESIGN) SDC_ECO_FUNC="$(SDC_ECO_FUNC)" \
+	STAGE_DB=$(BUILD)/final/$(DESIGN).odb SPEF_STEM=$(@D)/base VIA_RESISTANCE=platform \
+	    $(call pnr_run,$(@D),base_wires,flow/extract.tcl)
+	STAGE_OUT=$(@D) BASE_STEM=$(BUILD)/final/$(DESIGN) BASE_SPEF_STEM=$(@D)/base SDC_ECO_FUNC="$(SDC_ECO_FUNC)" \
 	    $(call pnr_run,$(@D),eco,flow/eco.tcl)
 
 # GDS, merged from the kit's cell layouts

@@ -12,7 +12,7 @@ read_built_constraints $::env(SDC_ECO_FUNC)
 set_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_corner_spefs $base_stem $timing_corners
+read_corner_spefs $::env(BASE_SPEF_STEM) $timing_corners
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set base_notes [note_instances $block]

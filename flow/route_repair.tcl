@@ -15,13 +15,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # and the port budgets counted from the clock arrivals on those wires, so the constraints are
 # read again once the wires are in.
 proc read_routed_wires {stage_out} {
-  global timing_corners repair_on_corner_spefs
+  global timing_corners repair_on_corner_spefs repair_via_resistance
   if {[info exists repair_on_corner_spefs] && $repair_on_corner_spefs} {
-    write_corner_spefs $stage_out/routed
+    write_corner_spefs $stage_out/routed $repair_via_resistance
     read_corner_spefs $stage_out/routed $timing_corners
     read_built_constraints $::env(SDC_FUNC)
     read_corner_spefs $stage_out/routed $timing_corners
   } else {
+    set_via_resistance $repair_via_resistance
     extract_parasitics -ext_model_file $::rc_rules
     write_spef $stage_out/routed.spef
     read_spef $stage_out/routed.spef

@@ -71,6 +71,12 @@ set antenna_margin 10
 # Extraction, capacitance scale of each RC corner
 set rc_corner_scale {slow 1.12 typical 1 fast 0.88}
 
+# Via resistance of the extraction that route repair times on, lef or platform
+# The released layouts were repaired on the platform's via values, a tenth of the technology
+# LEF's, and keep them so that they rebuild unchanged. Every SPEF that the flow writes for the
+# hand-off and its own checks takes the LEF's values.
+set repair_via_resistance platform
+
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -189,12 +195,53 @@ proc report_corner_slack {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Give every via layer the resistance a cut that a source of values names
+# The platform's wire values (setRC.tcl) set Via1 to Via4 to 2 ohm a cut and the top vias to a
+# tenth of the technology LEF's values as well, and the database keeps them into every later
+# stage. Extraction reads the cut layer's value, so it has to be set back to the LEF's 20 ohm
+# before any extraction that must agree with sign-off's, which reads the DEF with the LEF.
+proc set_via_resistance {source} {
+  global tech_lef
+  if {$source eq "platform"} {
+    return
+  }
+  if {$source ne "lef"} {
+    error "extraction: via resistance source is lef or platform, not $source"
+  }
+  set tech [[ord::get_db] getTech]
+  set handle [open $tech_lef]
+  set layer ""
+  set cut 0
+  set count 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+      incr count
+      set cut 0
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $handle
+  if {$count == 0} {
+    error "extraction: no cut layer resistance in $tech_lef"
+  }
+  puts "extraction: $count via layers at the technology LEF's resistance"
+}
+
 # Extract the routed wires and write one SPEF for each RC corner
 # The maximum and minimum RC corners scale every capacitance by 1.12 and 0.88 and keep the
 # nominal resistance, as sign-off's extraction does for this kit (its SPEF files carry these
 # capacitance units). The header line is rewritten, so the three files hold the same values.
-proc write_corner_spefs {stem} {
+proc write_corner_spefs {stem {vias lef}} {
   global rc_rules rc_corner_scale
+  set_via_resistance $vias
   extract_parasitics -ext_model_file $rc_rules
   write_spef $stem.spef
   set handle [open $stem.spef]
