@@ -1,4 +1,4 @@
-include = ["signoff/vce_150.limits.toml", "signoff/vce.common.toml"]
+include = ["signoff/vce_150.limits.toml", "signoff/vce.common.toml", "signoff/vce.power.toml"]
 design = "design_150.json"
 
 # Build folder, which a trial layout may replace (-D build=...)

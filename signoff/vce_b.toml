@@ -1,4 +1,4 @@
-include = ["signoff/vce.limits.toml", "signoff/vce.common.toml"]
+include = ["signoff/vce.limits.toml", "signoff/vce.common.toml", "signoff/vce.power.toml"]
 design = "design.json"
 
 # Build folder, which a trial layout may replace (-D build=...)

@@ -1,4 +1,4 @@
-include = ["signoff/vce.limits.toml", "signoff/vce.common.toml"]
+include = ["signoff/vce.limits.toml", "signoff/vce.common.toml", "signoff/vce.power.toml"]
 design = "design_b_eco.json"
 
 # Build folders of revision B and its metal-only change, which trial layouts may replace

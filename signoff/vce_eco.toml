@@ -1,4 +1,4 @@
-include = ["signoff/vce.limits.toml", "signoff/vce.common.toml"]
+include = ["signoff/vce.limits.toml", "signoff/vce.common.toml", "signoff/vce.power.toml"]
 design = "design.json"
 
 # Build folders of the base and the ECO revision, which trial layouts may replace
