@@ -127,3 +127,16 @@ scan-shift-change four-state-change: %-change: $(CHANGE_FINAL)/$(DESIGN).odb
 
 check-tm2-change: $(CHANGE_FINAL)/$(DESIGN).gds
 	$(PYTHON) scripts/check_tm2.py $<
+
+# Worst setup path at the slow corner and hold path at the fast corner of the change's own
+# registers: the spare flop that holds qmap and the sixteen changed quadrant registers
+.PHONY: change-paths
+
+change-paths: $(CHANGE_FINAL)/$(DESIGN).odb
+	mkdir -p $(CHANGE_BUILD)/timing
+	for corner in slow fast; do \
+	    STAGE_STEM=$(CHANGE_FINAL)/$(DESIGN) TIMING_CORNER=$$corner SDC_FILES="constraints/vce_func.sdc constraints/vce_scan.sdc" \
+	        CHANGE_LOG=$(CHANGE_BUILD)/edit/edit.log CHANGED_LIST=$(CHANGE_BUILD)/patch/changed.txt \
+	        $(call pnr_run,$(CHANGE_BUILD)/timing,paths_$$corner,flow/change_paths.tcl) > /dev/null || exit 1; \
+	    grep '^change_paths:' $(CHANGE_BUILD)/timing/paths_$$corner.log; \
+	done

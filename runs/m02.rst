@@ -35,7 +35,32 @@ patched RTL with scan_en at 0), the released runs but ahb on its netlist
 (11 runs in 47 s) and the ahb run failing at the WINDOW read-back, scan shift
 and four-state on its netlist, the clock insertion check, TopMetal2 and the
 hand-off read-back. The worst setup path is the normalizer's, as in revision
-B; the change's own paths were not reported separately.
+B.
+
+The change's own paths
+----------------------
+
+``make change-paths`` times the registers that the change touches on its
+final layout, one corner a session with that corner's SPEF (extracted from
+the final DEF): the spare flop that holds qmap (``spare82_sdfrbpq_1_0``) and
+the sixteen changed quadrant registers ``u_pilot.quadrants[31][0]`` to
+``[31][30]`` (even bits). It was run on this layout (final DEF MD5
+ed24f75e...) at commit 4030a1a and later:
+
+==============================  =================  ==========================================
+Paths                           Setup, slow (ns)   Hold, fast (ns)
+==============================  =================  ==========================================
+Into qmap                       +3.354             +0.574
+From qmap                       +5.049             +0.300 (to the next scan flop's SCD)
+Into the quadrant registers     +5.049             +0.295
+From the quadrant registers     +5.510             +0.183 (to the next scan flop's SCD)
+==============================  =================  ==========================================
+
+The worst setup path into qmap starts at the bridge's held address
+(``u_ahb.bridge_address[8]``), which decodes the WINDOW write. The worst path
+into a quadrant register comes from qmap itself, through two spare buf_4, a
+nand2 and an xnor2, to ``u_pilot.quadrants[31][30]``. Every one of them has
+more slack than the layout's worst paths (setup +1.164 ns, hold +0.046 ns).
 
 The clock insertion check reads 1.739 ns of mean register insertion at the
 slow corner on the change against 1.654 ns on revision B, with every clock
