@@ -16,17 +16,19 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # runs at 25 MHz in both.
 GRADE ?=
 
-# Revision: empty for the released base, B for revision B with spare cells (make REVISION=B ...)
+# Revision: empty for the released base, B for revision B with spare cells (make REVISION=B ...),
+# S for the small-outline derivative vce_s (make REVISION=S ...)
 # Revision B is the 120 MHz base's netlist and constraints in a build folder of its own, with
-# the flow settings of flow/revision_b.tcl.
+# the flow settings of flow/revision_b.tcl. The derivative is revision B in the chip's smaller
+# slot, with flow/derivative_s.tcl read after revision B's settings.
 REVISION ?=
-ifeq ($(REVISION),B)
+ifneq ($(filter B S,$(REVISION)),)
 ifneq ($(GRADE),)
-$(error REVISION=B has no speed grade)
+$(error REVISION=$(REVISION) has no speed grade)
 endif
-BUILD ?= build/$(DESIGN)_b
+BUILD ?= build/$(DESIGN)_$(shell echo $(REVISION) | tr A-Z a-z)
 else ifneq ($(REVISION),)
-$(error REVISION is empty or B, not $(REVISION))
+$(error REVISION is empty, B or S, not $(REVISION))
 endif
 
 ifeq ($(GRADE),)
@@ -49,8 +51,12 @@ endif
 ifeq ($(REVISION),B)
 GRADE_SETTINGS := flow/revision_b.tcl
 endif
+ifeq ($(REVISION),S)
+GRADE_SETTINGS := flow/derivative_s.tcl
+endif
 export GRADE_SETTINGS
-FLOW := flow/config.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl $(GRADE_SETTINGS)
+FLOW := flow/config.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl $(GRADE_SETTINGS) \
+	$(if $(filter S,$(REVISION)),flow/revision_b.tcl)
 NEIGHBORS := $(wildcard flow/neighbors/*.txt)
 LAYOUT_FLOW := $(FLOW) $(wildcard $(PNR_HOOKS)/*.tcl)
 
@@ -66,7 +72,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(1); echo "settings $(2)"; } > $@.new && 
 # A stage's constraint files and the project's files that they source
 sdc_inputs = $(1) $(shell sed -n 's|^source \(constraints/[^ ]*\)$$|\1|p' $(1))
 
-.PHONY: grade-figures sram-report grade-plan-timing all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place equiv-final \
+.PHONY: congestion-map grade-figures sram-report grade-plan-timing all synth floorplan place clock global-route route route-repair final gds timing congestion equiv-synth equiv-place equiv-final \
 	check-floorplan check-floorplan-bad check-clock-latency check-clock-latency-bad check-tm2 check-tm2-bad \
 	signoff signoff-quick pictures ci print-tools clean FORCE
 
@@ -207,6 +213,15 @@ sram-report:
 congestion: $(BUILD)/place/$(DESIGN).odb
 	STAGE_DB=$< SDC_FILES="$(SDC_FUNC)" $(call pnr_run,$(BUILD)/place,congestion,flow/congestion.tcl)
 
+# Congestion map of the global routes, by area and across the cut lines given
+# CUTS holds '--cut NAME X0 Y0 X1 Y1' groups in microns, each a horizontal or vertical line.
+CUTS ?=
+congestion-map: $(BUILD)/global_route/$(DESIGN).odb
+	STAGE_DB=$< GUIDES=$(BUILD)/global_route/$(DESIGN).guide $(call pnr_run,$(BUILD)/global_route,guides,flow/write_guides.tcl)
+	$(PYTHON) scripts/congestion_map.py --def $(BUILD)/global_route/$(DESIGN).def --guides $(BUILD)/global_route/$(DESIGN).guide \
+	    --adjustment $$(sed -n 's/^set layer_adjustment //p' flow/setup.tcl) --png $(BUILD)/global_route/congestion_map.png \
+	    $(CUTS) | tee $(BUILD)/global_route/congestion_map.txt
+
 # The released base's final layout timed at the 150 MHz grade's period, one corner a run,
 # with the failing endpoints sorted into classes, and its SRAM hold padding against a longer lead
 PLAN_BUILD := build/grade_plan
@@ -262,6 +277,9 @@ GRADE_CHECKS := equiv-final check-floorplan check-grade-pins check-clock-latency
 GRADE_BUILD := build/$(DESIGN)_150
 REVISION_B_CHECKS := equiv-final check-floorplan check-clock-latency check-tm2 check-handoff-base \
 	check-port-models-base scan-shift four-state check-spares check-spares-bad
+REVISION_S_CHECKS := equiv-final check-floorplan check-floorplan-bad check-pin-order check-pin-order-bad \
+	check-clock-latency check-tm2 check-handoff-base check-port-models-base scan-shift four-state check-spares \
+	check-spares-bad
 CHANGE_CHECKS := qmap-changed qmap-changed-bad qmap-turns qmap-turns-bad change-equiv bench-released-change \
 	bench-released-change-bad check-change-clock-latency scan-shift-change four-state-change check-tm2-change \
 	check-handoff-b-eco check-port-models-b-eco
@@ -287,6 +305,11 @@ run_revision_b_checks = for check in $(REVISION_B_CHECKS); do \
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done
+run_revision_s_checks = for check in $(REVISION_S_CHECKS); do \
+	    echo "signoff: make REVISION=S $$check"; \
+	    $(MAKE) --no-print-directory REVISION=S $$check NETLIST=build/$(DESIGN)_s/final/$(DESIGN).v \
+	        || failed="$$failed $$check(S)"; \
+	done
 
 # Layout of the 150 MHz grade
 gds-150:
@@ -296,24 +319,32 @@ gds-150:
 gds-b:
 	$(MAKE) --no-print-directory REVISION=B gds
 
-signoff: gds eco gds-150 gds-b change
+# Layout of the small-outline derivative
+gds-s:
+	$(MAKE) --no-print-directory REVISION=S gds
+
+# At most SIGNOFF_JOBS runs of the sign-off command at once, each with its own log
+SIGNOFF_CONFIGS := vce vce_eco vce_150 vce_b vce_b_eco vce_s
+SIGNOFF_JOBS ?= 6
+
+signoff: gds eco gds-150 gds-b change gds-s
 	mkdir -p build/signoff
+	rm -f build/signoff/*.failed
 	failed=""; \
-	( $(call run_signoff,vce) ) & base=$$!; \
-	( $(call run_signoff,vce_eco) ) & eco=$$!; \
-	( $(call run_signoff,vce_150) ) & grade=$$!; \
-	( $(call run_signoff,vce_b) ) & revision_b=$$!; \
-	( $(call run_signoff,vce_b_eco) ) & change=$$!; \
-	wait $$base || failed="$$failed signoff-vce"; \
-	wait $$eco || failed="$$failed signoff-vce_eco"; \
-	wait $$grade || failed="$$failed signoff-vce_150"; \
-	wait $$revision_b || failed="$$failed signoff-vce_b"; \
-	wait $$change || failed="$$failed signoff-vce_b_eco"; \
-	tail -n 40 build/signoff/vce.log build/signoff/vce_eco.log build/signoff/vce_150.log \
-	    build/signoff/vce_b.log build/signoff/vce_b_eco.log; \
+	for config in $(SIGNOFF_CONFIGS); do echo $$config; done | \
+	    xargs -P $(SIGNOFF_JOBS) -I{} sh -c 'signoff run signoff/{}.toml --out build/signoff/{} $(SIGNOFF_FLAGS) \
+	        > build/signoff/{}.log 2>&1 || echo {} > build/signoff/{}.failed'; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    tail -n 40 build/signoff/$$config.log; \
+	    if [ -e build/signoff/$$config.failed ]; then \
+	        failed="$$failed signoff-$$config"; \
+	    fi; \
+	    rm -f build/signoff/$$config.failed; \
+	done; \
 	$(call run_checks,$(BASE_CHECKS) $(ECO_CHECKS) $(BAD_CHECKS)); \
 	$(run_grade_checks); \
 	$(run_revision_b_checks); \
+	$(run_revision_s_checks); \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
@@ -353,7 +384,8 @@ scan-shift-eco four-state-eco: %-eco: $(ECO_FINAL)/$(DESIGN).odb
 	$(MAKE) --no-print-directory $* NETLIST=$(ECO_FINAL)/$(DESIGN).v SIM_OUT=$(ECO_BUILD)/sim/final
 
 # Pictures
-pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png doc/layout_150.png doc/layout_b.png
+pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png doc/layout_150.png doc/layout_b.png \
+	doc/layout_s.png
 
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_WIRES=false \
@@ -373,6 +405,10 @@ doc/layout_150.png: gds-150
 
 doc/layout_b.png: gds-b
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(DESIGN)_b/place/$(DESIGN).def PICTURE_WIRES=false PICTURE_SUPPLY=false \
+	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
+
+doc/layout_s.png: gds-s
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(DESIGN)_s/final/$(DESIGN).def PICTURE_WIRES=true PICTURE_SUPPLY=false \
 	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
 
 # Integration checks

@@ -607,3 +607,142 @@ reader ran no tools. The cases B1 to B15 follow, in the reader's order.
      - Every new step runs only with revision B's settings, and the release
        run compares the released final DEFs byte for byte.
      - the release 1.2 run record
+
+Findings of the derivative's plan review
+----------------------------------------
+
+The plan for the small-outline derivative vce_s (:doc:`derivative_s`) was
+given, with the requirements and the work order and nothing else, to a reader
+who had no part in it, with the task of breaking it by concrete cases. The
+reader recomputed the plan's figures and ran no tools. The cases D1 to D14
+follow, in the reader's order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan gives the middle column's track totals but no count of the
+       nets that cross it against them, and the east pairs' read-out crosses
+       it on Metal3 and Metal5, whose tracks also fell (5,886 to 5,400).
+       About 67,000 um2 of cells are in no stated region.
+     - high
+     - The plan counts the nets across a horizontal cut above the lower
+       mouths and across the region boundaries on the placed layout, and
+       states what the regions leave out (top-level cells, the scan twins'
+       extra area, later buffers).
+     - round d01 (crossing counts and congestion map of the column)
+   * - D2
+     - The 97 BIST nets enter the band's west end and run about 795 um east
+       along it, since bank 0 blocks Metal1 to Metal4. At 35% they need
+       64.26 um, more than the 56.70 um set from the 82 AHB-Lite nets.
+     - medium
+     - band_min_height is 64.26 um, from the BIST nets.
+     - ``make REVISION=S check-floorplan`` (band); the bad input lifts an
+       SRAM into the band
+   * - D3
+     - The mouths' Metal5 tracks are counted as free, but the grid has
+       Metal5 straps.
+     - medium
+     - None needed. The grid's Metal5 straps lie over the SRAMs only, and
+       none enters a channel or its mouth.
+     - the floorplan DEF of round d01 (Metal5 supply shapes in the mouths)
+   * - D4
+     - The base's worst placement hot spot, the east end of channel 2, is
+       the channel's closed end at the core's east edge, not a mouth, so the
+       plan's reason for keeping the channels' height misreads it.
+     - medium
+     - The reason is restated: the channels keep the height that their
+       mouth nets need, and the hot spot at the closed end is read along
+       each channel's whole length in every round.
+     - rounds d01 on (congestion along each channel)
+   * - D5
+     - With the base's pin slots and regions of 30, 45 and 25% of the
+       narrower column, 39 error ingress pins stand over the sequencer's
+       region, and their nets turn west along its top rows, where the 82
+       AHB-Lite nets from the east band also arrive.
+     - medium
+     - Counted in the plan: 121 nets turn in the top rows over the
+       sequencer, 72.6 um of rows at 35%, within the band's 111.60 um.
+     - round d01 (congestion of the top of the sequencer region)
+   * - D6
+     - A unit density of 55% packs the narrower column harder, and the
+       reason given for it is wrong, since the normalizer's region fits the
+       column at 45%.
+     - medium
+     - Dropped. vce_s keeps the base's 45%, and the normalizer's region is
+       1,108 um tall.
+     - round d01 (region heights)
+   * - D7
+     - The base's allowance of 2.5 points for the first repairs is
+       76,389 um2, 2.95 points of the smaller core, so the window's ceiling
+       would fail a repair the size of the base's. The end figure is about
+       77%, and the 26% of free area is revision B's.
+     - medium
+     - The window is 64.55% to 68.00% (a named setting), the end figure
+       and the 26% are restated.
+     - ``make REVISION=S check-floorplan``; CI step derivative-floorplan
+   * - D8
+     - The spare count of 84 cannot follow from one lattice pitch.
+     - medium
+     - The plan states revision B's rule exactly: for each rectangle the
+       fewest centres for which half the column pitch plus half the row
+       pitch is at most 130 um, so each rectangle has its own pitches. The
+       flow's count at placement is quoted.
+     - round d01 (the flow's spare report); ``make REVISION=S check-spares``
+       and its bad input
+   * - D9
+     - Only route repair takes the LEF's via resistance; placement, the
+       clock stage and global route time on estimates with the platform's
+       2 ohm vias.
+     - high
+     - vce_s also gives the wire estimates the LEF's via resistance
+       (estimate_via_resistance), from its first round. The released
+       layouts keep theirs.
+     - every stage's log (line ``extraction: 7 via layers at the technology
+       LEF's resistance``)
+   * - D10
+     - Revision B's core reset trees are not re-planned for the slot.
+     - medium
+     - None needed beyond stating it. The trees are built by place from the
+       reset net's loads, as the scan_en tree is, with no coordinate in any
+       setting.
+     - sign-off's timing (recovery and removal) and placement checks on
+       vce_s
+   * - D11
+     - The BIST pins at 0.84 um block every Metal3 track between them at
+       the edge, and the span is 80.94 um, not 81.48 um.
+     - medium
+     - Each pin centre is on a Metal3 track (0.21 + 0.42 k um), so the
+       router reaches each straight on its own track; the blocked tracks
+       between them are stated in the integration notes, and the span is
+       corrected.
+     - sign-off's drc and routing checks on vce_s; ``make REVISION=S
+       check-handoff``
+   * - D12
+     - The band check always passes, the pin-order check does not hold
+       places, and no overflow alone lets mouth cells at 99% into detailed
+       routing.
+     - medium
+     - The band check fails on a lifted SRAM (its bad input). Every north
+       pin keeps its base slot, which the round records show. Detailed
+       routing starts only with no overflow and timing nearly met, and the
+       congestion report's worst cells are quoted.
+     - ``make check-floorplan-bad``; rounds d01 on
+   * - D13
+     - The channels and band start part way through a row, so fewer whole
+       rows lie between the halos than the heights suggest.
+     - low
+     - The plan quotes the placeable rows from the floorplan DEF.
+     - round d01
+   * - D14
+     - The plan does not say how another placement fits CI's 20 minutes.
+     - low
+     - CI runs the derivative's flow through placement once, and its time is
+       recorded.
+     - CI's step times in the release record

@@ -81,16 +81,19 @@ SPARE_REACH := 150
 check_spares = $(PYTHON) scripts/check_spares.py --def $(1) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	--lef $(PLATFORM_DIR)/lef/$(SRAM).lef --settings flow/revision_b.tcl --reach $(SPARE_REACH)
 
+# Layout whose spares are checked: revision B's, or the derivative's with REVISION=S
+SPARES_BUILD := $(if $(filter S,$(REVISION)),$(BUILD),$(CHANGE_BASE))
+
 .PHONY: check-spares check-spares-bad
 
-check-spares: $(CHANGE_BASE)/final/$(DESIGN).odb
-	$(call check_spares,$(CHANGE_BASE)/final/$(DESIGN).def)
+check-spares: $(SPARES_BUILD)/final/$(DESIGN).odb
+	$(call check_spares,$(SPARES_BUILD)/final/$(DESIGN).def)
 
 # Bad input: every second cluster taken out, which leaves cells beyond the reach
-check-spares-bad: $(CHANGE_BASE)/final/$(DESIGN).odb
-	mkdir -p $(CHANGE_BASE)/check_bad
-	sed -E '/^ *- spare[0-9]*[02468]_/d' $(CHANGE_BASE)/final/$(DESIGN).def > $(CHANGE_BASE)/check_bad/spares.def
-	if $(call check_spares,$(CHANGE_BASE)/check_bad/spares.def); then \
+check-spares-bad: $(SPARES_BUILD)/final/$(DESIGN).odb
+	mkdir -p $(SPARES_BUILD)/check_bad
+	sed -E '/^ *- spare[0-9]*[02468]_/d' $(SPARES_BUILD)/final/$(DESIGN).def > $(SPARES_BUILD)/check_bad/spares.def
+	if $(call check_spares,$(SPARES_BUILD)/check_bad/spares.def); then \
 	    echo "check-spares-bad: FAIL, the check passed a layout with half its clusters gone"; exit 1; \
 	else \
 	    echo "check-spares-bad: PASS, the check failed on the bad input"; \

@@ -9,10 +9,12 @@ check_logs = $(CHECK_OUT)/$(notdir $(abspath $(1)))
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	CHECK_DEF=$(BUILD)/place/$(DESIGN).def openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/place/$(DESIGN).def FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def \
+	    openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
-	@tests/cases/check_floorplan_bad/run.sh $(BUILD)/place/$(DESIGN).def $(BUILD)/check_bad
+	@tests/cases/check_floorplan_bad/run.sh $(BUILD)/place/$(DESIGN).def $(BUILD)/check_bad \
+	    $(BUILD)/floorplan/$(DESIGN).def
 
 # Clock insertion delay at each corner of a final folder, with the constraints given
 # Each corner reads the SPEF of the RC corner that sign-off times it with: max RC at slow,
@@ -111,3 +113,20 @@ check-grade-lead:
 
 check-grade-lead-bad:
 	@tests/cases/grade_lead_bad/run.sh $(CHECK_OUT)/grade_lead_bad
+
+# Pin edges, layers, shapes and order of a layout against the base's final layout
+# Pins may move along their edge but keep the base's edge, layer, shape and order. The base
+# is not rebuilt here; a missing layout fails the check.
+PINS_DEF ?= $(BUILD)/final/$(DESIGN).def
+BASE_DEF ?= build/$(DESIGN)/final/$(DESIGN).def
+pin_order_log = $(call check_logs,$(patsubst %/final/,%,$(dir $(PINS_DEF))))/pin_order.log
+
+.PHONY: check-pin-order check-pin-order-bad
+
+check-pin-order:
+	@mkdir -p $(dir $(pin_order_log))
+	@BASE_DEF=$(BASE_DEF) PINS_DEF=$(PINS_DEF) openroad -exit -no_splash -no_init scripts/check_pin_order.tcl 2>&1 \
+	    | tee $(pin_order_log) | grep -E '^(check_pin_order:|Error|\[ERROR)'
+
+check-pin-order-bad:
+	@tests/cases/pin_order_bad/run.sh $(BASE_DEF) $(PINS_DEF) $(CHECK_OUT)/pin_order_bad

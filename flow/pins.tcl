@@ -93,14 +93,15 @@ set west_groups [list \
 foreach entry $west_groups {
   lassign $entry stretch ports
   lassign [lindex $free_spans $stretch] y0 y1
+  set pitch [expr {$stretch == 2 ? $bist_pin_pitch : $west_pin_pitch}]
   set count [llength $ports]
-  if {$count * $west_pin_pitch > $y1 - $y0} {
+  if {$count * $pitch > $y1 - $y0} {
     error "pins: $count pins do not fit the west stretch $y0 to $y1"
   }
-  set y [expr {0.21 + round((($y0 + $y1) / 2 - ($count - 1) * $west_pin_pitch / 2 - 0.21) / 0.42) * 0.42}]
+  set y [expr {0.21 + round((($y0 + $y1) / 2 - ($count - 1) * $pitch / 2 - 0.21) / 0.42) * 0.42}]
   foreach port $ports {
     put_pin $port $west_pin_layer 0.5 $y 1.00 0.30
-    set y [expr {$y + $west_pin_pitch}]
+    set y [expr {$y + $pitch}]
   }
 }
 

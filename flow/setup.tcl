@@ -11,6 +11,7 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set target_utilization 0.54
+set utilization_window {0.5 2.5}
 set aspect_ratio 2.0
 set core_margin_x 9.60
 set core_margin_y 7.56
@@ -28,6 +29,7 @@ set north_pin_layer Metal4
 set west_pin_layer Metal3
 set north_pin_pitch 2.88
 set west_pin_pitch 1.68
+set bist_pin_pitch 1.68
 set north_group_gap 8
 set north_free_slots 70
 
@@ -71,10 +73,12 @@ set antenna_margin 10
 # Extraction, capacitance scale of each RC corner
 set rc_corner_scale {slow 1.12 typical 1 fast 0.88}
 
-# Via resistance of the extraction that route repair times on, lef or platform
-# The released layouts were repaired on the platform's via values, a tenth of the technology
-# LEF's, and keep them so that they rebuild unchanged. Every SPEF that the flow writes for the
-# hand-off and its own checks takes the LEF's values.
+# Via resistance of the wire estimates and of the extraction that route repair times on, lef
+# or platform
+# The released layouts were placed and repaired on the platform's via values, a tenth of the
+# technology LEF's, and keep them so that they rebuild unchanged. Every SPEF that the flow
+# writes for the hand-off and its own checks takes the LEF's values.
+set estimate_via_resistance platform
 set repair_via_resistance platform
 
 # Finish
@@ -200,6 +204,7 @@ proc report_corner_slack {stage} {
 # tenth of the technology LEF's values as well, and the database keeps them into every later
 # stage. Extraction reads the cut layer's value, so it has to be set back to the LEF's 20 ohm
 # before any extraction that must agree with sign-off's, which reads the DEF with the LEF.
+# set_layer_rc writes the value into the database as well as the wire estimates.
 proc set_via_resistance {source} {
   global tech_lef
   if {$source eq "platform"} {
@@ -220,7 +225,7 @@ proc set_via_resistance {source} {
     } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
       set cut 1
     } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      [$tech findLayer $layer] setResistance $ohms
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
       incr count
       set cut 0
     } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
@@ -276,6 +281,7 @@ proc set_wire_values {} {
   source $platform/setRC.tcl
   set_wire_rc -signal -h_resistance 1.00e-03 -v_resistance 1.01e-03 \
       -h_capacitance 1.32e-04 -v_capacitance 1.68e-04
+  set_via_resistance $::estimate_via_resistance
 }
 
 # Find instances by name pattern, with either hierarchy separator

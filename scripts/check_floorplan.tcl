@@ -154,9 +154,10 @@ foreach inst [$block getInsts] {
 set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [expr {100.0 * $target_utilization}]
-verdict [expr {$utilization >= $target - 0.5 && $utilization <= $target + 2.5}] utilization \
-    [format "%.2f%% against %.0f%% (-0.5 to +2.5 points), %.2f points of it in %d spare cells" $utilization $target \
-        [expr {100.0 * $spare_area / $core_area}] $spare_cells]
+lassign $utilization_window below above
+verdict [expr {$utilization >= $target - $below && $utilization <= $target + $above}] utilization \
+    [format "%.2f%% against %.2f%% (-%.2f to +%.2f points), %.2f points of it in %d spare cells" $utilization $target \
+        $below $above [expr {100.0 * $spare_area / $core_area}] $spare_cells]
 
 # Check the outline's aspect
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -189,6 +190,94 @@ if {[info exists sram_box(0)] && [info exists sram_box(2)]} {
   verdict [expr {[$sram_box(1) yMin] > [$sram_box(2) yMax] && [$sram_box(5) yMin] > [$sram_box(6) yMax]}] pair_order \
       "pairs 0 and 2 above pairs 1 and 3"
 }
+
+# Check each channel against the floorplan's rule
+# A channel must hold its pair's logic at the channel density and carry its mouth wires at the
+# mouth share of the Metal3 and Metal5 tracks. Both are counted on the floorplan stage's layout,
+# as the floorplan counts them, before placement brings buffers and other units' cells in.
+proc pair_needs {def} {
+  global tech_lef cell_lef sram_lef
+  if {$def eq "" || ![file readable $def]} {
+    return {}
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_lef $db $tech_lef
+  odb::read_lef $db $cell_lef
+  odb::read_lef $db $sram_lef
+  set chip [odb::read_def [$db getTech] $def]
+  if {$chip eq "NULL" || $chip eq ""} {
+    return {}
+  }
+  set block [$chip getBlock]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set needs {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set members [dict create]
+    foreach inst [$block getInsts] {
+      set name [string map {/ .} [$inst getName]]
+      foreach unit [list u_bank[expr {2 * $pair}] u_bank[expr {2 * $pair + 1}] u_pair$pair] {
+        if {[string match $unit.* $name]} {
+          dict set members $inst 1
+        }
+      }
+    }
+    set area 0.0
+    set wires [dict create]
+    foreach inst [dict keys $members] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "BLOCK"} continue
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / ($units * $units)}]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $wires $net]} continue
+        set leaves [expr {[llength [$net getBTerms]] > 0}]
+        foreach other [$net getITerms] {
+          if {![dict exists $members [$other getInst]]} {
+            set leaves 1
+          }
+        }
+        if {$leaves} {
+          dict set wires $net 1
+        }
+      }
+    }
+    lappend needs [list $area [dict size $wires]]
+  }
+  return $needs
+}
+set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : ""}]
+set needs [pair_needs $floorplan_def]
+if {[llength $needs] != 4} {
+  verdict 0 channels "no floorplan layout to count the channels' logic and mouth wires on ('$floorplan_def')"
+} else {
+  set macro_master [[ord::get_db] findMaster $sram]
+  set channel_width [expr {[$macro_master getWidth] / $dbu + $halo_side}]
+  set short {}
+  set heights {}
+  foreach {upper lower} {0 1 2 3 4 5 6 7} need $needs {
+    lassign $need area wires
+    set for_cells [expr {$area / ($channel_width * $channel_density)}]
+    set for_wires [expr {$wires * $mouth_track_pitch / (2 * $mouth_track_share)}]
+    set least [expr {ceil((max($for_cells, $for_wires) + 2 * $halo_pin_edge) / $row_height - 1e-6) * $row_height}]
+    set height [expr {[info exists sram_box($upper)] && [info exists sram_box($lower)] ? \
+        ([$sram_box($upper) yMin] - [$sram_box($lower) yMax]) / $dbu : 0}]
+    lappend heights [format "%.2f" $height]
+    if {$height < $least - 0.005} {
+      lappend short [format "pair %d %.2f um below %.2f um (%d mouth wires, %.0f um2)" [expr {$upper / 2}] $height $least $wires $area]
+    }
+  }
+  verdict [expr {[llength $short] == 0}] channels \
+      [expr {[llength $short] ? [join $short {, }] : "channels of $heights um, each at least its logic's and mouth wires' need"}]
+}
+
+# Check the north band above the SRAM stack
+set stack_top [$core yMin]
+foreach inst $macros {
+  set stack_top [expr {max($stack_top, [[$inst getBBox] yMax])}]
+}
+set band [expr {([$core yMax] - $stack_top) / $dbu}]
+verdict [expr {[llength $macros] > 0 && $band >= $band_min_height - 0.005}] band \
+    [format "north band %.2f um above the SRAMs, at least %.2f um" $band $band_min_height]
 
 # Check that every SRAM is legal: fixed, on the grid, inside the core and clear of the others
 set core [$block getCoreArea]

@@ -62,6 +62,11 @@ step revision-b-flow make REVISION=B place
 step revision-b-early signoff run signoff/vce_b.toml --early build/vce_b/place/vce.def --out build/ci/so_b_early
 step revision-b-floorplan make REVISION=B check-floorplan
 
+# The small-outline derivative: the flow through placement in its slot, the early check, the floorplan check
+step derivative-flow make REVISION=S place
+step derivative-early signoff run signoff/vce_s.toml --early build/vce_s/place/vce.def --out build/ci/so_s_early
+step derivative-floorplan make REVISION=S check-floorplan
+
 # The metal-only change: its patched sources, bench, coverage and mutants, and the quarter turns
 step change-sources make qmap-sources
 step change-function signoff run signoff/vce_b_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/so_b_eco_function

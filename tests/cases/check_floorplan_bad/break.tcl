@@ -68,6 +68,14 @@ $mover setLocation [[$mover getBBox] xMin] [expr {[$below yMax] - 10 * $dbu}]
 $mover setPlacementStatus FIRM
 puts "break: [$mover getName] pushed into the SRAM below it"
 
+# Lift the upper SRAM of pair 0 into the north band
+set lifted [lindex [find_insts u_bank0/u_sram/u_macro] 0]
+set core [$block getCoreArea]
+$lifted setPlacementStatus PLACED
+$lifted setLocation [[$lifted getBBox] xMin] [expr {[$core yMax] - [[$lifted getBBox] getDY] - 10 * $dbu}]
+$lifted setPlacementStatus FIRM
+puts "break: [$lifted getName] lifted to 10 um below the core's top"
+
 # Take one cell off the ground net
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE"} {

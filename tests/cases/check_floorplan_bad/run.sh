@@ -3,6 +3,7 @@
 set -u
 good_def=$1
 folder=$2
+floorplan_def=$3
 case_dir=$(dirname "$0")
 mkdir -p "$folder"
 
@@ -12,7 +13,7 @@ GOOD_DEF=$good_def BAD_DEF=$folder/bad.def openroad -exit -no_splash -no_init "$
 grep '^break:' "$folder/break.log"
 
 echo "check-floorplan-bad: running the check on the faulty layout"
-CHECK_DEF=$folder/bad.def openroad -exit -no_splash -no_init scripts/check_floorplan.tcl > "$folder/check.log" 2>&1
+CHECK_DEF=$folder/bad.def FLOORPLAN_DEF=$floorplan_def openroad -exit -no_splash -no_init scripts/check_floorplan.tcl > "$folder/check.log" 2>&1
 status=$?
 grep '^check_floorplan: FAIL' "$folder/check.log"
 if [ $status -eq 0 ]; then
