@@ -192,6 +192,21 @@ and ``check-eco-clock-latency`` (clk_core insertion 1.066 to 1.774 ns at the
 slow corner) passed. DRC found no marker, LVS matched, and the static drop
 was 0.061% on VSS.
 
+``make check-eco-clock-latency`` gives these figures on the layouts of commit
+4030a1a, extraction with the technology LEF's via resistance. The clk_core
+tree is the base's, so its insertion delay and SRAM lead equal the base's, and
+the register skew and hclk differ from the base's by 1 to 13 ps:
+
+=========  ============  ============  ============  ============
+Corner     clk_core      clk_core      SRAM lead     hclk
+           insertion     register      over its      insertion
+           (ns)          skew (ns)     bank (ns)     (ns)
+=========  ============  ============  ============  ============
+slow       1.145-1.864   0.176         0.539-0.657   1.125-1.144
+typical    0.744-1.240   0.158         0.335-0.419   0.742-0.755
+fast       0.521-0.873   0.143         0.217-0.279   0.518-0.526
+=========  ============  ============  ============  ============
+
 The script was developed in rounds e01 to e03 on a copy of run g02's layout.
 Round e04 ran it on the base of run g03, and round e05 kept the base's filler
 cells in place.

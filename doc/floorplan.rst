@@ -388,17 +388,18 @@ Corner     clk_core      clk_core      SRAM lead     hclk
            insertion     flop skew     over its      insertion
            (ns)          (ns)          bank (ns)     (ns)
 =========  ============  ============  ============  ============
-slow       1.002-1.713   0.143         0.569-0.654   0.953-1.033
-typical    0.622-1.091   0.105         0.357-0.412   0.610-0.660
-fast       0.408-0.737   0.089         0.234-0.273   0.420-0.451
+slow       1.145-1.864   0.175         0.539-0.657   1.112-1.133
+typical    0.744-1.240   0.158         0.335-0.419   0.734-0.749
+fast       0.521-0.873   0.142         0.217-0.279   0.513-0.522
 =========  ============  ============  ============  ============
 
-These figures come from the check at commit b3e53f5 on the layout of run g02,
-rebuilt with one SPEF for each RC corner. The typical row is that of run g02,
-which read the nominal wires at every corner and gave 1.653 ns at slow.
+These figures come from ``make check-clock-latency`` on the layouts of commit
+4030a1a, extraction with the technology LEF's via resistance. The flow's
+extraction before that commit gave every via a tenth of that resistance, and
+the check read 1.066 to 1.774 ns at the slow corner on the same layout.
 
 The lower end of the clk_core insertion delay is at the SRAM clock pins. The
-specification's limit is 2.7 ns at every corner, so the tree keeps 1.0 ns in
+specification's limit is 2.7 ns at every corner, so the tree keeps 0.84 ns in
 hand at the slow corner. The lead shrinks with every other delay at the fast
 corner, where the SRAM inputs still meet hold.
 

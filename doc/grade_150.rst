@@ -260,6 +260,24 @@ setup +0.217 ns at the slow corner and hold +0.049 ns at the fast corner.
 ``doc/grade_figures.rst`` sets its figures beside the base's. No class needed
 a second or third attempt, so no RTL change was made.
 
+``make GRADE=150 check-clock-latency`` gives these figures on the layouts of
+commit 4030a1a, extraction with the technology LEF's via resistance:
+
+=========  ============  ============  ============  ============
+Corner     clk_core      clk_core      SRAM lead     hclk
+           insertion     register      over its      insertion
+           (ns)          skew (ns)     bank (ns)     (ns)
+=========  ============  ============  ============  ============
+slow       0.410-2.346   0.584         0.780-1.452   1.010-1.061
+typical    0.270-1.521   0.387         0.499-0.943   0.657-0.698
+fast       0.188-1.043   0.276         0.337-0.645   0.457-0.485
+=========  ============  ============  ============  ============
+
+The latest clk_core pin is a read_data register of bank 6, 0.35 ns inside the
+2.7 ns limit. The flow's extraction before that commit gave every via a tenth
+of that resistance, and the check read 0.376 to 2.211 ns at the slow corner
+on the same layout.
+
 Unchecked
 ---------
 

@@ -27,7 +27,8 @@ checks can be run for one revision in the same way (``make
 check-handoff-eco``). ``make check-handoff`` reads every view back as the chip
 will read it and must end with ``check_handoff: all views passed`` for each
 revision. ``make check-port-models`` compares the timing models with flat
-timing of the layout, as described under Model accuracy.
+timing of the final DEF on an extraction of its own, as described under Model
+accuracy.
 
 Both folders hold the same files:
 
@@ -99,13 +100,14 @@ block's clock pin plus the mean arrival of that clock at the block's flops:
 Corner     Base clk_core   Base hclk       ECO clk_core    ECO hclk
            (ns)            (ns)            (ns)            (ns)
 =========  ==============  ==============  ==============  ==============
-slow       1.603           1.012           1.605           1.021
-typical    1.009           0.647           1.010           0.653
-fast       0.666           0.439           0.666           0.443
+slow       1.670           1.067           1.672           1.078
+typical    1.077           0.704           1.078           0.711
+fast       0.734           0.492           0.735           0.497
 =========  ==============  ==============  ==============  ==============
 
-These means are read without derates on the netlist and each corner's SPEF
-by ``make check-port-models`` in the release run g04 (commit 58973e8).
+These means are read without derates on the final DEF and the check's own
+extraction of it by ``make check-port-models`` on the layouts of commit
+4030a1a.
 
 ``make check-handoff`` reads the three models as the corners of one OpenSTA
 session and times them with a 20 fF load. It fails if a pin is missing, if a
@@ -119,70 +121,104 @@ the views, not a limit:
 Port            Slow, base / ECO     Typical, base / ECO  Fast, base / ECO
                 (ns)                 (ns)                 (ns)
 ==============  ===================  ===================  ===================
-est_data[0]     2.221 / 3.872        1.377 / 2.324        0.895 / 1.445
-est_data[47]    2.280 / 3.373        1.411 / 2.043        0.915 / 1.284
-est_tag[15]     2.286 / 3.620        1.415 / 2.182        0.920 / 1.366
-est_valid       2.176 / 3.458        1.355 / 2.087        0.885 / 1.310
-err_ready       2.905 / 2.914        1.773 / 1.778        1.127 / 1.130
-ahb_readyout    1.751 / 1.835        1.099 / 1.145        0.726 / 0.753
+est_data[0]     2.288 / 3.949        1.446 / 2.402        0.965 / 1.522
+est_data[47]    2.348 / 3.445        1.480 / 2.116        0.984 / 1.357
+est_tag[15]     2.352 / 3.692        1.483 / 2.256        0.987 / 1.439
+est_valid       2.243 / 3.531        1.424 / 2.162        0.955 / 1.384
+err_ready       2.976 / 2.986        1.847 / 1.853        1.200 / 1.204
+ahb_readyout    1.812 / 1.899        1.163 / 1.211        0.784 / 0.813
 ==============  ===================  ===================  ===================
 
-These figures come from ``make check-handoff`` in the release run g04. The
-ECO revision's est outputs are 1.1 to 1.7 ns later at the slow corner,
-because they cross the block to the east end through two or three
-repeaters, and the ECO budget of 4.2 ns allows for that.
+These figures come from ``make check-handoff`` on the views of the layouts of
+commit 4030a1a, whose SPEF files take the technology LEF's via resistance. The
+views built before that commit gave every figure here 0.06 to 0.08 ns less
+(see Revision B and its change). The ECO revision's est outputs are 1.1 to
+1.7 ns later at the slow corner, because they cross the block to the east end
+through two or three repeaters, and the ECO budget of 4.2 ns allows for that.
 
 Model accuracy
 ~~~~~~~~~~~~~~
 
 ``make check-port-models`` times the port paths of every interface two ways at
 each corner, in sessions of the router's timer with only that corner loaded.
-One session reads the hand-off netlist with the corner's SPEF and times it
-flat. The other places the model as the only cell of a top level with the
-block's ports, read from the abstract and the corner's model. Both read the
-revision's own constraints of the mode, so the clocks, the case analysis, the
-sg13g2_buf_4 drivers, the 20 fF loads and the budgets are the same. Derates
-and uncertainty are taken off in both, because the model carries none. No
-clock tree is declared built, so the budgets count from the clock port's edge
-in both sessions, since the model has no flop to refer them to.
+The check first reads the final DEF with the kit's LEF views and extracts it
+with the flow's rules and the technology LEF's via resistance, as sign-off
+does, into one SPEF file for each RC corner in its own folder. One session
+then reads the final DEF with the corner's extraction and times it flat, so
+the check never reads the SPEF files that the views carry. The other places
+the model as the only cell of a top level with the block's ports, read from
+the abstract and the corner's model. Both read the revision's own constraints
+of the mode, so the clocks, the case analysis, the sg13g2_buf_4 drivers, the
+20 fF loads and the budgets are the same. Derates and uncertainty are taken
+off in both, because the model carries none. No clock tree is declared built,
+so the budgets count from the clock port's edge in both sessions, since the
+model has no flop to refer them to.
 
 The check takes the worst setup and hold path from every input and the worst
 maximum and minimum path to every output, and compares the slack of the model
 with the flat one. In the functional mode it covers the error ingress, the
 estimate egress, the AHB-Lite port with hresetn and the BIST port, and in the
-shift mode scan_in and scan_out. A path fails where the two slacks differ by
-more than 20 ps or 2% of the port's own figure (its setup or hold time, or its
-clock-to-output), whichever is larger. The 20 ps floor is under half of the
-50 ps hold uncertainty, and the 2% keeps the bound in proportion on the 2 to
-4 ns clock-to-output paths. A model written with its own corner's parasitics
-gives a path within 4 ps of the flat one where the port's first gate stands
-at the pin. The fast model written on the slow SPEF, which is the bad-input
-case of ``make check-port-models-bad``, is off by more than 20 ps on 511 of
-792 paths and by up to 206 ps. The check prints a table for each corner and
-interface, and writes every compared path to
+shift mode scan_in and scan_out. Every clock-to-output path, maximum and
+minimum, must agree within 10 ps at each of the three corners. An input's
+setup and hold must agree within 20 ps or 2% of the port's own setup or hold
+time, whichever is larger. The inputs come within 6 ps on every layout, but
+their figure depends on where the port buffer stands, which the model gives as
+one lumped pin capacitance (see the west-edge inputs below), so they keep the
+wider bound. The check names the DEF, the extraction and the corner that each
+session read, prints a table for each corner and interface and the largest
+clock-to-output difference at each corner, and writes every compared path to
 ``build/handoff_checks/port_models_base/comparison.tsv`` (``port_models_eco``
-for the ECO revision).
+for the ECO revision). It fails on a missing DEF or table, a line that it
+cannot parse, a session that stops, and a corner without a compared
+clock-to-output path.
 
-The largest difference between the two slacks, in the release run g04:
+The largest clock-to-output difference between the model and the flat timing,
+on the layouts of commit 4030a1a:
 
-=====================  =====  ===================  ===================  ===================
-Interface              Ports  Slow, base / ECO     Typical, base / ECO  Fast, base / ECO
-                              (ps)                 (ps)                 (ps)
-=====================  =====  ===================  ===================  ===================
-Error ingress          145    2.4 / 2.5            1.7 / 1.7            1.2 / 1.2
-Estimate egress        66     3.0 / 2.9            2.0 / 2.0            1.6 / 1.6
-AHB-Lite and hresetn   96     2.3 / 2.2            1.8 / 1.4            1.9 / 1.1
-BIST                   97     2.9 / 2.9            4.0 / 4.0            2.3 / 2.3
-Scan, shift mode       16     2.7 / 2.7            2.0 / 2.0            1.5 / 1.5
-=====================  =====  ===================  ===================  ===================
+=============  ==========  ============  ==========
+Layout         Slow (ps)   Typical (ps)  Fast (ps)
+=============  ==========  ============  ==========
+vce            5.2         4.3           3.4
+vce_eco        5.1         4.3           3.4
+vce_150        6.8         5.7           4.7
+vce_b          8.5         6.7           5.1
+vce_b_eco      8.5         6.7           5.1
+=============  ==========  ============  ==========
 
-Every path of both revisions is within the tolerance. On the layout of run
-g02, five west-edge inputs (bist_sel[1], scan_in[1] to scan_in[3] and
-scan_in[7]) missed it by up to 43 ps, because their port buffers stood over a
-millimetre from the pin, and the model gives that wire as one lumped pin
-capacitance. Since run a01 the placer's own repairs are kept out of the
-netlist, every port buffer of a signal port stands within 100 um of its pin,
-and the difference fell to the figures above.
+The largest input difference is 5.6 ps (vce_150, slow corner). What remains is
+the model's own error, not the extraction's. Revision B timed flat on the
+check's extraction and on the views' ``vce_slow.spef`` gives the same slack on
+every port path to 0.1 ps. On its worst path, est_data[36] at the slow corner,
+the clock port's driver takes 2.7 ps longer into the model's lumped clock pin
+than into the block's clock net, and the model's arc from the pin is 5.8 ps
+longer than the flat path behind it.
+
+``make check-port-models-bad`` runs the check on broken copies of the base's
+views and passes only if the check fails on each of them with the expected
+lines:
+
+=========================================  ===================================
+Copy                                       Clock-to-output differences
+=========================================  ===================================
+fast model written on ``vce_slow.spef``    up to 190 ps at the fast corner
+typical model with est_valid 50 ps later   54 ps at est_valid
+all three models written on an extraction  43 to 145 ps on every path at
+with the platform's via resistance         every corner
+(``flow/extract.tcl`` with
+``VIA_RESISTANCE=platform``)
+=========================================  ===================================
+
+The models of the last copy are byte for byte the base's models as they were
+built before commit 4030a1a. The case also gives the check a DEF that does not
+exist, and the comparison a set of tables with one line cut short and the fast
+corner's model tables removed.
+
+On the layout of run g02, five west-edge inputs (bist_sel[1], scan_in[1] to
+scan_in[3] and scan_in[7]) missed the tolerance by up to 43 ps, because their
+port buffers stood over a millimetre from the pin, and the model gives that
+wire as one lumped pin capacitance. Since run a01 the placer's own repairs are
+kept out of the netlist, and every port buffer of a signal port stands within
+100 um of its pin.
 
 Constraints
 ~~~~~~~~~~~
@@ -372,7 +408,7 @@ Build its views with ``make gds-150 handoff-150`` and read them back with
 ``make check-handoff-150`` and ``make check-port-models-150``. They are
 written to ``build/vce_150/handoff/`` and hold the same files as the base's,
 with ``vce_func.sdc`` at the 6.667 ns period. Its timing models carry the
-grade's own clock tree, which clocks each SRAM up to 1.36 ns and each bank's
+grade's own clock tree, which clocks each SRAM up to 1.45 ns and each bank's
 read_data registers up to 0.23 ns apart from the other registers, so time it
 with propagated clocks. Count its budgets from the clock pin plus these mean
 arrivals at its flops:
@@ -380,9 +416,9 @@ arrivals at its flops:
 =========  ==============  ==============
 Corner     clk_core (ns)   hclk (ns)
 =========  ==============  ==============
-slow       1.665           0.945
-typical    1.048           0.606
-fast       0.688           0.414
+slow       1.773           0.982
+typical    1.152           0.645
+fast       0.788           0.450
 =========  ==============  ==============
 
 The clock-to-output figures of ``make check-handoff-150`` are:
@@ -390,17 +426,17 @@ The clock-to-output figures of ``make check-handoff-150`` are:
 ==============  ==========  ============  ==========
 Port            Slow (ns)   Typical (ns)  Fast (ns)
 ==============  ==========  ============  ==========
-est_data[0]     2.171       1.358         0.892
-est_data[47]    2.287       1.420         0.921
-est_tag[15]     2.175       1.359         0.892
-est_valid       2.246       1.400         0.912
-err_ready       3.014       1.830         1.153
-ahb_readyout    1.663       1.048         0.695
+est_data[0]     2.288       1.468         0.999
+est_data[47]    2.404       1.531         1.028
+est_tag[15]     2.293       1.470         1.000
+est_valid       2.363       1.511         1.019
+err_ready       3.133       1.943         1.260
+ahb_readyout    1.710       1.097         0.741
 ==============  ==========  ============  ==========
 
 These figures come from ``make check-port-models-150`` and ``make
-check-handoff-150`` in the release run g06 (commit 25e5d8d), on the
-netlist without derates. The SRAM's
+check-handoff-150`` on the layouts of commit 4030a1a, without derates, with
+the technology LEF's via resistance in every extraction. The SRAM's
 Liberty gives no shortest cycle, and 6.667 ns is 0.19 ns above its access
 time at the slow corner, so no check shows that the SRAMs cycle at 150 MHz.
 The workload draws about 25% more power at 150 MHz (87.3 mW against 70.0 mW)
@@ -446,27 +482,31 @@ of the hand-off checks are:
 Port            Slow, B / change     Typical, B / change  Fast, B / change
                 (ns)                 (ns)                 (ns)
 ==============  ===================  ===================  ===================
-est_data[0]     2.303 / 2.387        1.435 / 1.518        0.947 / 1.027
-est_data[47]    2.662 / 2.742        1.657 / 1.732        1.096 / 1.165
-est_tag[15]     2.312 / 2.397        1.440 / 1.524        0.950 / 1.029
-est_valid       2.619 / 2.698        1.637 / 1.712        1.086 / 1.155
-err_ready       2.894 / 2.979        1.766 / 1.849        1.130 / 1.209
-ahb_readyout    1.732 / 1.785        1.088 / 1.144        0.719 / 0.770
+est_data[0]     2.387 / 2.387        1.518 / 1.518        1.027 / 1.027
+est_data[47]    2.742 / 2.742        1.732 / 1.732        1.165 / 1.165
+est_tag[15]     2.397 / 2.397        1.524 / 1.524        1.029 / 1.029
+est_valid       2.698 / 2.698        1.712 / 1.712        1.155 / 1.155
+err_ready       2.976 / 2.979        1.847 / 1.849        1.208 / 1.209
+ahb_readyout    1.784 / 1.785        1.144 / 1.144        0.770 / 0.770
 ==============  ===================  ===================  ===================
 
-The change's outputs come out 0.05 to 0.09 ns later in its models, although
-no output path changed. The change's final database is read from its DEF, and
-its SPEF is extracted from that, as sign-off extracts every layout. The flow's
-other final databases come straight from the router, and their extraction
-gives vias and wires less resistance: 54 ohm against 254 ohm on
-``u_pilot.lfsr[0][2]`` of revision B, and 552 against 984 ohm on the clock
-root net. The difference lies in the vias, about 20 ohm a via from the DEF,
-as the technology LEF gives it, and about 2 ohm from the router's database,
-where that value comes from was not traced. Sign-off reads both layouts alike
-and gives them the same setup slack to within 1 ps. The views of ``vce``,
-``vce_eco``, ``vce_150`` and ``vce_b`` carry the lower resistance. These
-figures come from ``make check-handoff-b`` and ``make check-handoff-b-eco`` on
-the layouts of the release run g08.
+No output path changed, so the two agree to within 3 ps. These figures come
+from ``make check-handoff-b`` and ``make check-handoff-b-eco`` on the layouts
+of commit 4030a1a.
+
+Before commit 4030a1a the views of ``vce``, ``vce_eco`` and ``vce_b`` gave
+these outputs 0.05 to 0.09 ns less, and those of ``vce_150`` 0.05 to 0.21 ns
+less (err_ready at the slow corner). The platform's wire values, which the
+flow reads for its parasitic estimates, set every cut layer to a tenth of the
+technology LEF's resistance in the database (about 2 ohm a via against 20),
+and every later stage kept that value and extracted with it. Sign-off reads
+the DEF with the LEF and gives the via 20 ohm, and so did the change, whose
+final database is read from its DEF. The flow's extraction now sets the cut
+layers back to the LEF's values before it extracts (``write_corner_spefs`` in
+``flow/setup.tcl``), so the SPEF files of every view equal an extraction of
+the final DEF. The released layouts' route repair read the lower figure, and
+their final DEFs stay as released under the setting ``repair_via_resistance
+platform`` in ``flow/setup.tcl``.
 
 Sign-off status
 ---------------

@@ -145,6 +145,26 @@ simulation follows the chains as the stitcher built them, spare flops
 included, and the clock insertion check leaves out outputs without a load,
 which every unused spare gate has.
 
+``make REVISION=B check-clock-latency`` gives these figures on the layouts of
+commit 4030a1a, extraction with the technology LEF's via resistance, and
+``make check-change-clock-latency`` the same on the change, whose hclk pins
+are at most 1 ps later:
+
+=========  ============  ============  ============  ============
+Corner     clk_core      clk_core      SRAM lead     hclk
+           insertion     register      over its      insertion
+           (ns)          skew (ns)     bank (ns)     (ns)
+=========  ============  ============  ============  ============
+slow       1.151-1.832   0.223         0.369-0.610   1.065-1.104
+typical    0.759-1.191   0.138         0.243-0.386   0.693-0.730
+fast       0.535-0.839   0.117         0.164-0.256   0.481-0.507
+=========  ============  ============  ============  ============
+
+The flow's extraction before that commit gave every via of revision B a tenth
+of that resistance, and the check read 1.054 to 1.748 ns at the slow corner
+on the same layout. The change's figures did not move, since its extraction
+was always made from its DEF.
+
 The change: QMAP
 ----------------
 

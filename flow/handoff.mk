@@ -56,7 +56,8 @@ $(HANDOFF_SDCS): %/final/$(DESIGN).odb flow/handoff_constraints.tcl $(FLOW) $$(c
 
 # Targets of one revision, named by $(1), whose build folder the variable named by $(2) holds
 # The timing sessions of the model check get the router's command line with $1 to $3 left for
-# the log folder, the log name and the script.
+# the log folder, the log name and the script. The check extracts the final DEF itself, so the
+# DEF is no prerequisite: a missing one fails the check.
 define handoff_revision
 .PHONY: handoff-$(1) check-handoff-$(1) check-port-models-$(1)
 
@@ -67,34 +68,40 @@ check-handoff-$(1): handoff-$(1)
 
 check-port-models-$(1): handoff-$(1)
 	TIMING_SESSION='$$(call pnr_run,$$$$1,$$$$2,$$$$3)' scripts/check_port_models.sh $$($(2))/handoff \
-	    $(HANDOFF_CHECKS)/port_models_$(1) "$$(call handoff_sdc,$$($(2)),func)" "$$(call handoff_sdc,$$($(2)),shift)"
+	    $$($(2))/final/$(DESIGN).def $(HANDOFF_CHECKS)/port_models_$(1) \
+	    "$$(call handoff_sdc,$$($(2)),func)" "$$(call handoff_sdc,$$($(2)),shift)"
 endef
 
 $(eval $(call handoff_revision,base,BUILD))
 $(eval $(call handoff_revision,eco,ECO_BUILD))
 
 .PHONY: handoff check-handoff check-handoff-bad check-port-models check-port-models-bad handoff-150 \
-	check-handoff-150 check-port-models-150 handoff-b check-handoff-b check-port-models-b
+	check-handoff-150 check-port-models-150 handoff-b check-handoff-b check-port-models-b handoff-s \
+	check-handoff-s check-port-models-s
 
-handoff: handoff-base handoff-eco handoff-150 handoff-b handoff-b-eco
+handoff: handoff-base handoff-eco handoff-150 handoff-b handoff-b-eco handoff-s
 
 # Views of revision B, by a make of its own, and of its change, whose targets flow/change.mk adds
 handoff-b check-handoff-b check-port-models-b: %-b:
 	$(MAKE) --no-print-directory REVISION=B $*-base
+
+# Views of the small-outline derivative, by a make of its own
+handoff-s check-handoff-s check-port-models-s: %-s:
+	$(MAKE) --no-print-directory REVISION=S $*-base
 
 # Views of the 150 MHz grade, by a make of its own
 handoff-150 check-handoff-150 check-port-models-150: %-150:
 	$(MAKE) --no-print-directory GRADE=150 $*-base
 
 # Read the views back as the chip will read them
-check-handoff: check-handoff-base check-handoff-eco check-handoff-150 check-handoff-b check-handoff-b-eco
+check-handoff: check-handoff-base check-handoff-eco check-handoff-150 check-handoff-b check-handoff-b-eco check-handoff-s
 
 check-handoff-bad: handoff-base
 	@tests/cases/check_handoff_bad/run.sh $(BUILD)/handoff $(HANDOFF_CHECKS)/check_handoff_bad
 
 # Compare the port paths of the timing models with flat timing of the layout
 check-port-models: check-port-models-base check-port-models-eco check-port-models-150 check-port-models-b \
-	check-port-models-b-eco
+	check-port-models-b-eco check-port-models-s
 
 check-port-models-bad: handoff-base
 	@TIMING_SESSION='$(call pnr_run,$$1,$$2,$$3)' tests/cases/port_models_bad/run.sh $(BUILD)/handoff \

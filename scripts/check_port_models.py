@@ -23,27 +23,38 @@ CHECKS = {
     "min": "clock to output, min",
 }
 
-# Tolerance: 20 ps or 2% of the layout's figure, whichever is larger
+# Tolerance of the input checks: 20 ps or 2% of the layout's figure, whichever is larger
 # The model's tables give a port path within a few picoseconds where the first gate sits at the
 # pin, and a model written with another corner's parasitics is 20 ps or more off on most ports.
-# 20 ps is under half of the 50 ps hold uncertainty, and 2% keeps the bound in proportion on
-# clock-to-output paths of 2 to 4 ns.
+# 20 ps is under half of the 50 ps hold uncertainty.
 FLOOR_NS = 0.020
 SHARE = 0.02
+
+# Tolerance of clock to output: 10 ps at every corner, whatever the figure
+# The models come within 9 ps of the layout timed on its own extraction of the DEF, and a model
+# written on the platform's via resistance, a tenth of the technology LEF's, is 43 ps or more
+# early on every one of these paths.
+OUTPUT_NS = 0.010
+OUTPUT_CHECKS = ("max", "min")
 COLUMNS = ["port", "direction", "check", "slack_ns", "figure_ns", "clock", "far_end"]
 
 
-def tolerance(figure):
+def tolerance(check, figure):
+    if check in OUTPUT_CHECKS:
+        return OUTPUT_NS
     return max(FLOOR_NS, SHARE * abs(figure))
 
 
-def read_table(path):
-    """Rows of one session's table by port and check; an unparsed line stops the check."""
+def read_table(path, role, corner):
+    """Source and rows of one session's table; an unparsed line stops the check."""
     rows = {}
     lines = path.read_text().splitlines()
-    if not lines or lines[0].split("\t") != COLUMNS:
+    if not lines or not lines[0].startswith(f"# {role} {corner}: "):
+        raise ValueError(f"{path}: no line naming what the {role} session read at the {corner} corner")
+    source = lines[0][2:]
+    if len(lines) < 2 or lines[1].split("\t") != COLUMNS:
         raise ValueError(f"{path}: no header line")
-    for number, line in enumerate(lines[1:], start=2):
+    for number, line in enumerate(lines[2:], start=3):
         fields = line.split("\t")
         if len(fields) != len(COLUMNS) or fields[2] not in CHECKS:
             raise ValueError(f"{path}:{number}: unparsed line '{line}'")
@@ -53,14 +64,14 @@ def read_table(path):
         rows[(row["port"], row["check"])] = row
     if not rows:
         raise ValueError(f"{path}: no ports")
-    return rows
+    return source, rows
 
 
 def member(port, patterns):
     return any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)
 
 
-def compare(corner, mode, name, patterns, layout, model, details):
+def compare(corner, mode, name, patterns, layout, model, details, outputs):
     """Print one interface's table and return its failures."""
     failures = []
     ports = sorted({port for port, _ in layout if member(port, patterns)} |
@@ -88,7 +99,7 @@ def compare(corner, mode, name, patterns, layout, model, details):
                 failures.append(f"{port} {check} has a path in the {side} only")
                 continue
             difference = cell["slack_ns"] - flat["slack_ns"]
-            allowed = tolerance(flat["figure_ns"])
+            allowed = tolerance(check, flat["figure_ns"])
             pairs.append((port, flat, cell, difference, allowed))
             details.append(f"{corner}\t{mode}\t{name}\t{port}\t{check}\t{flat['slack_ns']:.4f}\t"
                            f"{cell['slack_ns']:.4f}\t{flat['figure_ns']:.4f}\t{cell['figure_ns']:.4f}\t"
@@ -103,6 +114,8 @@ def compare(corner, mode, name, patterns, layout, model, details):
             failures.append(f"{label} at {port} differs by {difference * 1000:+.1f} ps, "
                             f"more than {allowed * 1000:.0f} ps")
         port, flat, cell, difference, allowed = largest
+        if check in OUTPUT_CHECKS:
+            outputs.setdefault((corner, check), []).append((abs(difference), difference, port, len(pairs)))
         print(f"  {label:<22}{len(pairs):>6}  {worst[1]['figure_ns']:>9.3f} ns  {worst[2]['figure_ns']:>8.3f} ns  "
               f"{difference * 1000:>+7.1f} ps at {port:<16}{allowed * 1000:>7.0f} ps  "
               f"{'FAIL' if misses else 'pass'}")
@@ -122,22 +135,40 @@ def main():
     failures = 0
     details = ["corner\tmode\tinterface\tport\tcheck\tlayout_slack_ns\tmodel_slack_ns\t"
                "layout_figure_ns\tmodel_figure_ns\tdifference_ps\ttolerance_ps"]
+    outputs = {}
     print(f"check_port_models: slack of the model minus slack of the layout, positive where the "
-          f"model is optimistic; tolerance {FLOOR_NS * 1000:.0f} ps or {SHARE:.0%} of the figure")
+          f"model is optimistic; tolerance {OUTPUT_NS * 1000:.0f} ps on clock to output, "
+          f"{FLOOR_NS * 1000:.0f} ps or {SHARE:.0%} of the figure on input setup and hold")
     for corner in CORNERS:
         for mode in sorted({mode for mode, _, _ in INTERFACES}):
             try:
-                layout = read_table(folder / f"{corner}_{mode}_layout.tsv")
-                model = read_table(folder / f"{corner}_{mode}_model.tsv")
+                source, layout = read_table(folder / f"{corner}_{mode}_layout.tsv", "layout", corner)
+                print(f"check_port_models: {mode} mode, {source}")
+                source, model = read_table(folder / f"{corner}_{mode}_model.tsv", "model", corner)
+                print(f"check_port_models: {mode} mode, {source}")
             except (OSError, ValueError) as error:
                 print(f"check_port_models: FAIL {corner} {mode}: {error}")
                 failures += 1
                 continue
             for interface_mode, name, patterns in INTERFACES:
                 if interface_mode == mode:
-                    failures += len(compare(corner, mode, name, patterns, layout, model, details))
+                    failures += len(compare(corner, mode, name, patterns, layout, model, details, outputs))
     (folder / "comparison.tsv").write_text("\n".join(details) + "\n")
     print(f"\ncheck_port_models: every compared path is in {folder / 'comparison.tsv'}")
+
+    # Give the largest clock-to-output difference of each corner, which must exist at all three
+    for corner in CORNERS:
+        for check in OUTPUT_CHECKS:
+            results = outputs.get((corner, check))
+            if not results:
+                print(f"check_port_models: FAIL {corner} {CHECKS[check]}: no path compared")
+                failures += 1
+                continue
+            _, difference, port, _ = max(results)
+            paths = sum(result[3] for result in results)
+            print(f"check_port_models: {corner} {CHECKS[check]}, {paths} paths, largest difference "
+                  f"{difference * 1000:+.1f} ps at {port}, tolerance {OUTPUT_NS * 1000:.0f} ps")
+
     if failures:
         print(f"check_port_models: {failures} comparisons failed")
         sys.exit(1)

@@ -1,10 +1,27 @@
 # Port path timing of vce, flat or through its model
 
-source flow/config.tcl
+source flow/setup.tcl
 source scripts/annotation.tcl
+set role $::env(PORT_ROLE)
+
+# Extract the final DEF once for all three corners
+# A fresh database read from the DEF carries the technology LEF's via resistance, as sign-off's
+# extraction does, and none of the values that the flow's stages left in their databases.
+if {$role eq "extraction"} {
+  set def $::env(PORT_DEF)
+  set stem $::env(PORT_SPEF_STEM)
+  read_views
+  read_def $def
+  puts "check_port_models: extracting $def with [file tail $rc_rules] and the via resistance of [file tail $tech_lef]"
+  write_corner_spefs $stem lef
+  dict for {corner scale} $rc_corner_scale {
+    puts "check_port_models: extraction wrote ${stem}_$corner.spef, capacitance scaled by $scale"
+  }
+  exit
+}
+
 set views $::env(PORT_VIEWS)
 set corner $::env(PORT_CORNER)
-set role $::env(PORT_ROLE)
 
 # Read the kit at this corner alone
 read_lef $tech_lef
@@ -14,16 +31,32 @@ foreach lib [set ${corner}_libs] {
 }
 
 if {$role eq "layout"} {
-  # Read the hand-off netlist with this corner's parasitics
+  set def $::env(PORT_DEF)
+  set spef $::env(PORT_SPEF)
+
+  # Check that the SPEF carries this corner's capacitance scale
+  # The three files of one extraction differ only in their *C_UNIT line.
+  set scale [dict get $rc_corner_scale $corner]
+  set unit ""
+  set handle [open $spef]
+  for {set line 0} {$line < 50 && [gets $handle text] >= 0} {incr line} {
+    regexp {^\*C_UNIT\s+(\S+)\s+PF} $text -> unit
+  }
+  close $handle
+  if {![string is double -strict $unit] || abs($unit - $scale) > 1e-6} {
+    error "check_port_models: $spef has *C_UNIT '$unit' PF, the $corner corner needs $scale"
+  }
+
+  # Read the final layout with this corner's extraction
   read_lef $sram_lef
-  read_verilog $views/$design.v
-  link_design $design
-  read_spef $views/${design}_$corner.spef
+  read_def $def
+  read_spef $spef
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   set counts [loaded_unannotated $annotation]
   if {![llength $counts] || [lindex $counts 0] != 0 || [lindex $counts 1] != 0} {
-    error "check_port_models: ${design}_$corner.spef leaves loaded nets without parasitics: [expr {[llength $counts] ? $counts : {no report}}]"
+    error "check_port_models: [file tail $spef] leaves loaded nets without parasitics: [expr {[llength $counts] ? $counts : {no report}}]"
   }
+  set reads "layout $corner: DEF $def, SPEF $spef (*C_UNIT $unit PF)"
 } else {
   # Place the model as the one cell of a top level with the block's own ports
   read_lef $views/$design.lef
@@ -51,7 +84,9 @@ if {$role eq "layout"} {
   close $wrapper
   read_verilog $::env(PORT_WORK)/${design}_top.v
   link_design ${design}_top
+  set reads "model $corner: LEF $views/$design.lef, Liberty $views/${design}_$corner.lib"
 }
+puts "check_port_models: $reads"
 
 # Read the mode's own constraints
 # No tree is declared built, so the budgets count from the clock port's edge in both sessions,
@@ -91,7 +126,7 @@ proc port_path {port delay} {
   return [list [format %.4f $slack] [format %.4f $figure] $clock $far]
 }
 
-# Time every port that is no clock source
+# Time every port that is no clock source or supply
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -99,12 +134,14 @@ foreach clock [all_clocks] {
   }
 }
 set table [open $::env(PORT_TABLE) w]
+puts $table "# $reads"
 puts $table "port\tdirection\tcheck\tslack_ns\tfigure_ns\tclock\tfar_end"
 set timed 0
 foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_ports *]] {
   set name [get_full_name $port]
   if {$name in $clock_ports} continue
   set direction [get_property $port direction]
+  if {$direction in {power ground}} continue
   foreach delay {max min} {
     set check [dict get {input {max setup min hold} output {max max min min}} $direction $delay]
     puts $table [join [list $name $direction $check {*}[port_path $port $delay]] \t]
