@@ -275,6 +275,9 @@ estimate_via_resistance     platform          lef               wire estimates t
                                                                 sign-off does
 repair_via_resistance       platform          lef               route repair times the vias as
                                                                 sign-off does
+clock_root_reach            none              50 um             a clock root far from its pin
+                                                                leaves its wire out of the
+                                                                hand-off models (round d01)
 ==========================  ================  ================  ==================================
 
 The flow's extraction gives vias the technology LEF's resistance in every
@@ -323,3 +326,34 @@ least 64.26 um and channels at least their derived height, pins, scan chains,
 layers), pin order, spares with their bad input, scan shift, four-state,
 clock insertion at most 2.7 ns, TopMetal2, and equivalence of the final
 netlist with the RTL.
+
+Results
+-------
+
+The first round, d01 (``runs/d01.rst``), met the plan at placement and global
+route and routed clean, so no further round was needed. The figures below
+are sign-off's on that layout, which ``make REVISION=S gds`` rebuilds byte for
+byte from a clean checkout.
+
+==================================  ====================  ====================
+Figure                              vce_s (d01)           Revision B (g08)
+==================================  ====================  ====================
+Die                                 2,299.68 x 1,149.12   2,491.20 x 1,251.18
+                                    um                    um
+Utilization, placement              66.07%                56.28%
+Utilization, final                  67.6%                 57.73%
+Spares                              84 clusters, 2,268    114 clusters, 3,078
+                                    cells, 30,787 um2     cells, 41,782 um2
+Global-route overflow               1 edge 1 track over   1 edge 1 track over
+                                    adjusted capacity     adjusted capacity
+Setup, slow                         +1.321 ns             +1.165 ns
+Hold, fast                          +0.055 ns             +0.047 ns
+Hold buffers                        1,017                 1,305 (base 1,149)
+clk_core insertion, slow            1.885 ns              1.832 ns
+Static IR drop                      0.055%                0.043%
+==================================  ====================  ====================
+
+Revision B's insertion delay is the one measured again on the corrected
+extraction. The hold buffers stand where the base's do, 835 of them in the
+channels and 182 in the middle column, and 637 pad SRAM inputs, 348 register
+or gate inputs and 32 scan inputs.

@@ -112,6 +112,33 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 if {[info exists spare_cluster]} {
   fix_spare_flops
 }
+
+# Bring each clock's root buffer to its pin
+# The hand-off model sees a clock port's net as one pin capacitance, so the wire from the pin to a
+# root buffer that the tree builder put hundreds of microns inside is left out of every arc of
+# that clock (20 ps at the slow corner for 500 um). Only a layout that sets the reach does this.
+if {[info exists clock_root_reach]} {
+  set reach [expr {round($clock_root_reach * $dbu)}]
+  foreach clock {clk_core hclk} {
+    set bterm [$block findBTerm $clock]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+      error "clock: $clock drives [llength $loads] pins, not one root buffer"
+    }
+    set root [[lindex $loads 0] getInst]
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set root_box [$root getBBox]
+    set distance [expr {abs([$root_box xMin] - $pin_x) + abs([$root_box yMin] - $pin_y)}]
+    if {$distance > $reach} {
+      set core [$block getCoreArea]
+      $root setLocation [expr {[$core xMin] + $reach / 2}] [expr {$pin_y - [$root_box getDY] / 2}]
+      puts [format "clock: %s root %s moved from %.1f um to its pin" $clock [$root getName] [expr {$distance / double($dbu)}]]
+    }
+  }
+  detailed_placement
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -scenes slow

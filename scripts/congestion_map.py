@@ -65,10 +65,10 @@ def cut_crossings(boxes, name, x0, y0, x1, y1):
     nets = set()
     for bx0, by0, bx1, by1, layer, net in boxes:
         if horizontal_cut and layer in VERTICAL:
-            if by0 < y0 < by1 and bx1 > x0 and bx0 < x1:
+            if by0 < y0 <= by1 and bx1 > x0 and bx0 < x1:
                 nets.add(net)
         elif not horizontal_cut and layer in HORIZONTAL:
-            if bx0 < x0 < bx1 and by1 > y0 and by0 < y1:
+            if bx0 < x0 <= bx1 and by1 > y0 and by0 < y1:
                 nets.add(net)
     length = (x1 - x0) if horizontal_cut else (y1 - y0)
     tracks = 2 * int(length / (0.48 if horizontal_cut else 0.42))
