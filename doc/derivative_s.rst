@@ -330,30 +330,32 @@ netlist with the RTL.
 Results
 -------
 
-The first round, d01 (``runs/d01.rst``), met the plan at placement and global
-route and routed clean, so no further round was needed. The figures below
-are sign-off's on that layout, which ``make REVISION=S gds`` rebuilds byte for
-byte from a clean checkout.
+Round d01 (``runs/d01.rst``) met the plan at placement and global route and
+routed clean, but its hand-off models missed the DEF-extracted timing by up to
+22 ps, because the clk_core root buffer stood 544 um from its pin. Round d02
+(``runs/d02.rst``) moves the clock roots to their pins and is the derivative's
+layout. The figures below are sign-off's on d02, which ``make REVISION=S gds``
+rebuilds byte for byte from a clean checkout.
 
 ==================================  ====================  ====================
-Figure                              vce_s (d01)           Revision B (g08)
+Figure                              vce_s (d02)           Revision B (g08)
 ==================================  ====================  ====================
 Die                                 2,299.68 x 1,149.12   2,491.20 x 1,251.18
                                     um                    um
 Utilization, placement              66.07%                56.28%
-Utilization, final                  67.6%                 57.73%
+Utilization, final                  67.7%                 57.73%
 Spares                              84 clusters, 2,268    114 clusters, 3,078
                                     cells, 30,787 um2     cells, 41,782 um2
-Global-route overflow               1 edge 1 track over   1 edge 1 track over
-                                    adjusted capacity     adjusted capacity
-Setup, slow                         +1.321 ns             +1.165 ns
-Hold, fast                          +0.055 ns             +0.047 ns
-Hold buffers                        1,017                 1,305 (base 1,149)
-clk_core insertion, slow            1.885 ns              1.832 ns
-Static IR drop                      0.055%                0.043%
+Global-route overflow               none                  1 edge 1 track over
+                                                          adjusted capacity
+Setup, slow                         +1.183 ns             +1.165 ns
+Hold, fast                          +0.053 ns             +0.047 ns
+Hold buffers                        1,052                 1,305 (base 1,149)
+clk_core insertion, slow            1.842 ns              1.832 ns
+Static IR drop                      0.053%                0.043%
 ==================================  ====================  ====================
 
 Revision B's insertion delay is the one measured again on the corrected
-extraction. The hold buffers stand where the base's do, 835 of them in the
-channels and 182 in the middle column, and 637 pad SRAM inputs, 348 register
-or gate inputs and 32 scan inputs.
+extraction. The hold buffers stand where the base's do, 842 of them in the
+channels and 210 in the middle column, and 648 pad SRAM inputs, 350 register
+or gate inputs and 54 scan inputs.

@@ -508,6 +508,53 @@ the final DEF. The released layouts' route repair read the lower figure, and
 their final DEFs stay as released under the setting ``repair_via_resistance
 platform`` in ``flow/setup.tcl``.
 
+The change's own paths, timed by ``make change-paths`` on its final layout
+one corner a session, keep more slack than the layout's worst paths:
+
+==============================  =================  =================
+Paths                           Setup, slow (ns)   Hold, fast (ns)
+==============================  =================  =================
+Into qmap                       +3.354             +0.574
+From qmap                       +5.049             +0.300
+Into the quadrant registers     +5.049             +0.295
+From the quadrant registers     +5.510             +0.183
+==============================  =================  =================
+
+Small-outline derivative
+------------------------
+
+The derivative ``vce_s`` (:doc:`derivative_s`) is revision B, with its RTL,
+spare cells, clocks, modes, constraints and budgets, laid out for a slot of at
+most 2,300 x 1,150 um. Its die is 2,299.68 x 1,149.12 um, with the base's core
+margins, and its supply pins are 30 TopMetal1 straps a net at the base's
+pitch and offsets. Build its views with ``make gds-s handoff-s`` and read them
+back with ``make check-handoff-s check-port-models-s``; they are written to
+``build/vce_s/handoff/``.
+
+Every pin is on the edge, layer and shape that it has in the base, in the
+base's order along the edge, and ``make REVISION=S check-pin-order`` holds it
+there. The north pins keep the base's slots and x, 2.88 um apart from
+806.64 um, at the new north edge. The west edge keeps the scan pins and the
+clocks in the base's places, 1.68 um apart. The BIST port moves into the
+north band's stretch of the west edge, centres 1,045.59 to 1,126.23 um, at a pitch of
+0.84 um: each pin is on its own Metal3 track, and the track between two pins
+is blocked at the edge, so your router reaches each pin straight along its
+track.
+
+=========================  =====================  =====================
+Item                       Revision B             vce_s
+=========================  =====================  =====================
+Die                        2,491.20 x 1,251.18    2,299.68 x 1,149.12
+                           um                     um
+North pins                 base slots             base slots, edge at
+                                                  y = 1,149.12 um
+BIST pins                  1.68 um apart          0.84 um apart
+TopMetal1 straps a net     33                     30
+Spare clusters             114                    84
+Clock roots                where the tree         within 50 um of the
+                           builder put them       clock pins
+=========================  =====================  =====================
+
 Sign-off status
 ---------------
 
