@@ -33,24 +33,6 @@ vce_150,setup_slack_ns,0.217454
 vce_150,synth_cells,21589
 vce_150,timed_endpoints,22160
 vce_150,wire_length_um,2.44456e+06
-vce_eco,beat_lane_cycles,32
-vce_eco,bench_beat_cycles,16
-vce_eco,bench_lanes,2
-vce_eco,bench_pass_cycles,8192
-vce_eco,cell_area_um2,517187
-vce_eco,core_area_um2,3.05554e+06
-vce_eco,die_area_um2,3.11694e+06
-vce_eco,eco_changed_cells,231
-vce_eco,excepted_endpoints,4104
-vce_eco,exceptions,16
-vce_eco,hold_slack_ns,0.056012
-vce_eco,max_delays_ns,18.333
-vce_eco,period_ns,8.333
-vce_eco,power_mw,70.0957
-vce_eco,setup_slack_ns,1.23415
-vce_eco,synth_cells,21202
-vce_eco,timed_endpoints,22160
-vce_eco,wire_length_um,2.56797e+06
 vce_b,beat_lane_cycles,32
 vce_b,bench_beat_cycles,16
 vce_b,bench_lanes,2
@@ -85,3 +67,39 @@ vce_b_eco,setup_slack_ns,1.16405
 vce_b_eco,synth_cells,21218
 vce_b_eco,timed_endpoints,23074
 vce_b_eco,wire_length_um,2.58564e+06
+vce_eco,beat_lane_cycles,32
+vce_eco,bench_beat_cycles,16
+vce_eco,bench_lanes,2
+vce_eco,bench_pass_cycles,8192
+vce_eco,cell_area_um2,517187
+vce_eco,core_area_um2,3.05554e+06
+vce_eco,die_area_um2,3.11694e+06
+vce_eco,eco_changed_cells,231
+vce_eco,excepted_endpoints,4104
+vce_eco,exceptions,16
+vce_eco,hold_slack_ns,0.056012
+vce_eco,max_delays_ns,18.333
+vce_eco,period_ns,8.333
+vce_eco,power_mw,70.0957
+vce_eco,setup_slack_ns,1.23415
+vce_eco,synth_cells,21202
+vce_eco,timed_endpoints,22160
+vce_eco,wire_length_um,2.56797e+06
+vce_s,beat_lane_cycles,32
+vce_s,bench_beat_cycles,16
+vce_s,bench_lanes,2
+vce_s,bench_pass_cycles,8192
+vce_s,cell_area_um2,550024
+vce_s,core_area_um2,2.58606e+06
+vce_s,die_area_um2,2.64261e+06
+vce_s,die_aspect_ratio,2.00125
+vce_s,excepted_endpoints,4440
+vce_s,exceptions,16
+vce_s,hold_slack_ns,0.052609
+vce_s,max_delays_ns,18.333
+vce_s,period_ns,8.333
+vce_s,power_mw,71.8141
+vce_s,setup_slack_ns,1.18335
+vce_s,synth_cells,21202
+vce_s,timed_endpoints,22832
+vce_s,wire_length_um,2.4525e+06
