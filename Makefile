@@ -324,8 +324,9 @@ gds-s:
 	$(MAKE) --no-print-directory REVISION=S gds
 
 # At most SIGNOFF_JOBS runs of the sign-off command at once, each with its own log
+# Six side by side filled the machine's 47 GB, and the kernel stopped one (run g10).
 SIGNOFF_CONFIGS := vce vce_eco vce_150 vce_b vce_b_eco vce_s
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
 
 signoff: gds eco gds-150 gds-b change gds-s
 	mkdir -p build/signoff

@@ -536,10 +536,10 @@ base's order along the edge, and ``make REVISION=S check-pin-order`` holds it
 there. The north pins keep the base's slots and x, 2.88 um apart from
 806.64 um, at the new north edge. The west edge keeps the scan pins and the
 clocks in the base's places, 1.68 um apart. The BIST port moves into the
-north band's stretch of the west edge, centres 1,045.59 to 1,126.23 um, at a pitch of
-0.84 um: each pin is on its own Metal3 track, and the track between two pins
-is blocked at the edge, so your router reaches each pin straight along its
-track.
+north band's stretch of the west edge, with pin centres from 1,045.59 to
+1,126.23 um at a pitch of 0.84 um. Each pin is on its own Metal3 track, and
+the track between two pins is blocked at the edge, so your router reaches
+each pin straight along its track.
 
 =========================  =====================  =====================
 Item                       Revision B             vce_s
