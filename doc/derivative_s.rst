@@ -335,7 +335,8 @@ routed clean, but its hand-off models missed the DEF-extracted timing by up to
 22 ps, because the clk_core root buffer stood 544 um from its pin. Round d02
 (``runs/d02.rst``) moves the clock roots to their pins and is the derivative's
 layout. The figures below are sign-off's on d02, which ``make REVISION=S gds``
-rebuilds byte for byte from a clean checkout.
+rebuilds byte for byte from a clean checkout, as the record run g09 and the
+release run g11 did.
 
 ==================================  ====================  ====================
 Figure                              vce_s (d02)           Revision B (g08)

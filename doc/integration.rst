@@ -558,16 +558,17 @@ Clock roots                where the tree         within 50 um of the
 Sign-off status
 ---------------
 
-All five configurations are signed off. The release run g08 was ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit a40c431. It
+All six configurations are signed off. The release run g11 was ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit ebfbbd3. It
 rebuilt the base from the RTL, the ECO on the base that it had just built, the
-150 MHz grade, revision B and the metal-only change on it, and the sign-off
-command gave SIGNOFF PASS with the release bars on all five (30 checks passed
-for vce, 31 for vce_eco, 30 for vce_150, 30 for vce_b and 31 for vce_b_eco).
-Every project check of the five layouts passed, and so did every bad input of
-the checks. The final DEFs of vce, vce_eco and vce_150 are byte for byte those
-of release 1.1. ``tb/pending`` (the list of open items, kept beside the
-locked testbench) is empty.
+150 MHz grade, revision B and the metal-only change on it, and the derivative
+vce_s, and the sign-off command gave SIGNOFF PASS with the release bars on all
+six (30 checks passed for vce, 31 for vce_eco, 30 for vce_150, 30 for vce_b,
+31 for vce_b_eco and 30 for vce_s). Every project check of the six layouts
+passed, and so did every bad input of the checks. The final DEFs of the five
+earlier configurations are byte for byte those of release 1.2, and their
+views were made again from the corrected extraction. ``tb/pending`` (the list
+of open items, kept beside the locked testbench) is empty.
 
 These parts are not measured as the chip will see them:
 
@@ -576,7 +577,9 @@ These parts are not measured as the chip will see them:
   and 0.061% on VSS at the workload's activity for the base (70.0 mW), the
   same for the ECO revision (70.1 mW), and 0.060% and 0.155% for the 150 MHz
   grade (87.3 mW). Run g08 read 0.043% for revision B and its change
-  (72.7 mW). Your own straps decide the real figure.
+  (72.7 mW), and run g11 0.053% on VDD for vce_s (71.8 mW), with its own
+  feed points on its 30 straps a net. Your own straps decide the real
+  figure.
 - The SRAMs are black boxes to DRC and LVS, and the DRC deck did not check
   density.
 - The scan_en tree is timed only by the flow, since sign-off holds scan_en

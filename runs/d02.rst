@@ -53,6 +53,12 @@ Hold, fast                     +0.061 ns   u_bank0 address register to A_ADDR[4]
 Routed layout
 -------------
 
+.. image:: ../doc/layout_s.png
+   :width: 600
+
+The routed layout (``make doc/layout_s.png``, drawn with
+``flow/picture.tcl`` without the supply grid).
+
 The router and antenna repair ended with no violation, and route repair
 found nothing to repair (setup +1.078 ns, hold +0.007 ns on the flow's SRAM
 hold margin). ``signoff run signoff/vce_s.toml`` passed every check but

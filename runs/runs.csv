@@ -42,3 +42,10 @@ g08-change,2026-12-26,a40c431,signoff,1.164,0.00,0.046,incremental,0,563075,57.7
 d01,2026-12-26,3abcfbe,signoff,1.321,0.00,0.055,1 edge 1 track over adjusted capacity,0,548501,67.64
 d02,2026-12-26,efccb2a,signoff,1.183,0.00,0.053,0,0,550024,67.70
 g09,2026-12-26,efccb2a,signoff,1.183,0.00,0.053,0,0,550024,67.70
+g10,2026-12-26,6ddbbfd,signoff stopped (vce_b_eco run killed out of memory),,,,,,,
+g11,2026-12-26,ebfbbd3,signoff,1.227,0.00,0.054,0 (tightest 96%),0,515990,56.19
+g11-eco,2026-12-26,ebfbbd3,signoff,1.234,0.00,0.056,none reported (incremental global route),0,517187,56.23
+g11-150,2026-12-26,ebfbbd3,signoff,0.217,0.00,0.049,1 track on 1 edge,0,515308,56.16
+g11-b,2026-12-26,ebfbbd3,signoff,1.165,0.00,0.047,1 congestion marker,0,563075,57.73
+g11-change,2026-12-26,ebfbbd3,signoff,1.164,0.00,0.046,incremental,0,563075,57.73
+g11-s,2026-12-26,ebfbbd3,signoff,1.183,0.00,0.053,0,0,550024,67.70
