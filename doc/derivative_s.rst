@@ -336,27 +336,67 @@ routed clean, but its hand-off models missed the DEF-extracted timing by up to
 (``runs/d02.rst``) moves the clock roots to their pins and is the derivative's
 layout. The figures below are sign-off's on d02, which ``make REVISION=S gds``
 rebuilds byte for byte from a clean checkout, as the record run g09 and the
-release run g11 did.
+release run g11 (commit ebfbbd3) did.
 
-==================================  ====================  ====================
-Figure                              vce_s (d02)           Revision B (g08)
-==================================  ====================  ====================
-Die                                 2,299.68 x 1,149.12   2,491.20 x 1,251.18
-                                    um                    um
-Utilization, placement              66.07%                56.28%
-Utilization, final                  67.7%                 57.73%
-Spares                              84 clusters, 2,268    114 clusters, 3,078
-                                    cells, 30,787 um2     cells, 41,782 um2
-Global-route overflow               none                  1 edge 1 track over
-                                                          adjusted capacity
-Setup, slow                         +1.183 ns             +1.165 ns
-Hold, fast                          +0.053 ns             +0.047 ns
-Hold buffers                        1,052                 1,305 (base 1,149)
-clk_core insertion, slow            1.842 ns              1.832 ns
-Static IR drop                      0.053%                0.043%
-==================================  ====================  ====================
+.. image:: layout_s.png
+   :width: 600
+
+The routed derivative, drawn from round d02. It keeps the base's SRAM columns
+and channels in a die 191.52 um narrower and 102.06 um lower, so the middle
+column and the north band carry the loss.
+
+vce_s is held to the base's limits, with the die held to the chip's slot in
+place of the base's area. The Met column is vce_s's. Revision B's figures are
+those of run g08 for comparison.
+
+======================  ========================  ==========================  =====================  ===
+Target                  Limit                     vce_s (d02)                 Revision B (g08)       Met
+======================  ========================  ==========================  =====================  ===
+clk_core, slow corner   8.333 ns, 250 ps          +1.183 ns                   +1.165 ns              yes
+Hold, fast and slow     50 ps uncertainty         +0.053, +0.185 ns           +0.047, +0.180 ns      yes
+corners
+Scan shift mode         25 MHz on both clocks     +3.779 ns                   +3.940 ns              yes
+Die width, height       at most 2,300 and         2,299.68 x 1,149.12 um      2,491.20 x 1,251.18    yes
+                        1,150 um                                              um
+Aspect ratio            1.9 to 2.1                2.001                       1.991                  yes
+Pins                    the base's edges,         all 427 pins, north slots   the base's             yes
+                        layers, shapes and        the base's, BIST port at
+                        order                     0.84 um
+Spare cells             within 150 um of every    84 clusters, 2,268 cells,   114 clusters, 3,078    yes
+                        cell, each kind           30,787 um2, farthest        cells, 41,782 um2
+                                                  132.8 um
+Utilization             none (65.05% before       66.07% at placement,        56.28% at placement,   n/a
+                        repair, from the slot)    67.70% final                57.73% final
+Global-route overflow   none before detailed      none                        1 edge 1 track over    yes
+                        routing                                               adjusted capacity
+Clock insertion delay   at most 2.7 ns            1.842 ns (slow)             1.832 ns (slow)        yes
+Hand-off models         clock-to-output within    6.3 ps (slow)               8.5 ps (slow)          yes
+                        10 ps of the DEF
+Static IR drop          3% per rail               0.053% (VDD)                0.043%                 yes
+DRC and LVS             kit decks, no waiver      0 markers, clean            0 markers, clean       yes
+Power on the workload   none                      71.8 mW                     72.7 mW                n/a
+Hold buffers            none                      1,052                       1,305 (base 1,149)     n/a
+Coverage, mutants       as the base               100%, 100%, 28 of 30, 19    100%, 100%, 28 of 30,  yes
+                                                  of 20                       19 of 20
+======================  ========================  ==========================  =====================  ===
 
 Revision B's insertion delay is the one measured again on the corrected
 extraction. The hold buffers stand where the base's do, 842 of them in the
 channels and 210 in the middle column, and 648 pad SRAM inputs, 350 register
 or gate inputs and 54 scan inputs.
+
+The utilization starts above the base's 54% for the reasons given under
+Utilization above.
+
+These stand open on the released derivative:
+
+- The BIST port's 97 pins stand 0.84 um apart on the west edge, on every
+  second Metal3 track, so the track between two pins is blocked at the edge
+  and the chip's router must reach each pin straight along its own track
+  (West edge above, and the integration notes).
+- The unit regions fill the upper two thirds of the middle column, so the
+  lower channels' nets climb to them. The nets across the column above the
+  lower mouths doubled against revision B (565 against 353, record of round
+  d01). The layout routes clean, and the congestion figures of ``make
+  congestion-map`` are an estimate from the routing guides, not the router's
+  count.

@@ -250,15 +250,65 @@ project check. ``make handoff`` builds the grade's views with the base's
 rules, and CI runs the grade's bench, flow through placement, proof and early
 check.
 
-Result
-------
+Results
+-------
 
 Round f01 left only the SRAM reads failing, and round f02 closed them with the
 later read capture. Round f03 gave every input its own buffer near its pin,
 and the release run g06 signed the grade off (SIGNOFF PASS, 30 checks) with
 setup +0.217 ns at the slow corner and hold +0.049 ns at the fast corner.
-``doc/grade_figures.rst`` sets its figures beside the base's. No class needed
-a second or third attempt, so no RTL change was made.
+``make grade-figures`` sets its figures beside the base's, mode by mode and
+corner by corner. No class needed a second or third attempt, so no RTL change
+was made.
+
+.. image:: layout_150.png
+   :width: 600
+
+The routed layout of the grade, drawn from round f03, whose final DEF runs g05
+and g06 rebuilt byte for byte. The floorplan is the base's, with the SRAMs at
+their base places.
+
+The grade is held to the base's limits with clk_core at 6.667 ns. The figures
+come from the release run g11 (commit ebfbbd3), which gave the same figures
+as the release run g08. Slack is the worst of every check kind (setup,
+recovery, output) at the slow corner.
+
+======================  ==========================  =========================  ===
+Target                  Limit                       150 MHz grade              Met
+======================  ==========================  =========================  ===
+clk_core, slow corner,  6.667 ns, 250 ps            +0.217 ns                  yes
+OCV                     uncertainty
+Hold, fast and slow     50 ps uncertainty           +0.049, +0.197 ns          yes
+corners
+hclk, AHB-Lite          20 ns, 9 ns in and out      met (slack check)          yes
+Scan shift mode         25 MHz on both clocks       +4.668 ns                  yes
+Ingress budgets         3.0 in, 3.4 out             met                        yes
+Egress budgets          3.4 out, 3.0 in             met                        yes
+Estimate bus place      the base's west end         slots 0 to 65              yes
+Pins and outline        the base's                  all 427 pins and the die   yes
+                                                    equal to the base's
+Clock insertion delay   at most 2.7 ns              2.346 ns (slow)            yes
+Starting utilization    54%                         54.94% at placement        yes
+Outline                 about 2:1                   2,491.20 x 1,251.18 um     yes
+Signal layers           Metal1 to Metal5            nothing above Metal5       yes
+TopMetal2               left to the chip            0 shapes                   yes
+Static IR drop          3% per rail                 0.155% (VSS)               yes
+DRC and LVS             kit decks, no waiver        0 markers, clean           yes
+Ingress throughput      16 cycles a beat            16 cycles                  yes
+Update latency          19 cycles after acceptance  same RTL as the base       yes
+Size                    about 31,000 cells, an      21,589 synthesized,        yes
+                        estimate that synthesis     26,932 placed
+                        corrects
+Power on the workload   none                        87.3 mW                    n/a
+Coverage                90% lines and branches      100%, 100%                 yes
+Mutants                 26 of 30, 14 of 20 control  28 of 30, 19 of 20         yes
+======================  ==========================  =========================  ===
+
+The port groups are covered by the slack check with the base budgets, and the
+grade has no ECO revision. The starting utilization is the placed design's,
+as ``make check-floorplan`` measures it. The clock insertion includes the read
+capture delays of the read_data registers, which also raise the register skew
+to 0.57 ns at the slow corner in run g06 (0.584 ns on the extraction below).
 
 ``make GRADE=150 check-clock-latency`` gives these figures on the layouts of
 commit 4030a1a, extraction with the technology LEF's via resistance:
@@ -278,11 +328,31 @@ The latest clk_core pin is a read_data register of bank 6, 0.35 ns inside the
 of that resistance, and the check read 0.376 to 2.211 ns at the slow corner
 on the same layout.
 
-Unchecked
----------
+Open items
+----------
+
+These stand open on the released grade:
 
 - The SRAM's Liberty and datasheet give no shortest cycle, only a 0.4 ns
   pulse width, and 6.667 ns is 0.19 ns above the datasheet's access time at
   the slow corner. No timing check can show that the SRAM cycles at 150 MHz
   (case G18).
-- A_BIST_EN is not timed (case G4).
+- A_BIST_EN has no timing arc and is not timed (case G4).
+- Synthesis is given an SRAM lead of 1.2 ns and the clock stage asks 0.9 ns
+  of the read_data registers, and the two figures stand in two files.
+  ``make check-grade-lead`` fails when they part. It was added after run g06,
+  so it was not part of that release run, and it now runs in CI and in
+  ``make signoff``.
+- The clock stage hung the west banks' SRAMs (banks 0 and 1) on a net near
+  the clock port, which gives them 1.36 ns of lead at the slow corner against
+  the 0.9 ns asked. That takes slack from their A_DIN paths (+0.40 ns left at
+  the worst) and none from their reads.
+- The read capture delays put the read_data registers up to 0.23 ns after the
+  other registers, so the register skew that the clock insertion check
+  reports is 0.57 ns at the slow corner (base 0.15 ns). The skew is
+  deliberate, and the slack check covers every path that it touches.
+- The static drop on VSS peaks at 0.155%, at one clock leaf buffer
+  (1,680.7, 907.6 um), where the base's peak was 0.061%. It was not traced
+  further.
+- Hold padding takes 709 buffers against the base's 1,149, because the
+  grade's longer SRAM lead covers more of the SRAMs' hold.

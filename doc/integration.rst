@@ -63,7 +63,8 @@ Parasitics
 ~~~~~~~~~~
 
 The three SPEF files hold one extraction of the final layout with the flow's
-nominal rules. The maximum and minimum RC files scale every capacitance by
+nominal rules, since the kit's extraction rules that the flow reads hold one
+corner. The maximum and minimum RC files scale every capacitance by
 1.12 and 0.88 and keep the nominal resistance, as the sign-off extraction does
 for this kit, so they differ from the nominal file only in their capacitance
 unit. Sign-off times setup at the slow corner with maximum RC, and hold at the
@@ -274,6 +275,9 @@ signals. Its recovery and removal are timed against hclk. Each reset must stay
 low for at least four cycles of each of the two clocks, 80 ns at the nominal
 rates, with both clocks running. The specification (Resets) gives the reason
 and what each reset does alone.
+
+The locked limits give hresetn no budget. ``signoff/vce.common.toml`` adds one
+of 9.0 ns on hclk in the functional mode, which only adds a bar.
 
 Both clocks enter on the west edge and are driven in the budgets by an
 sg13g2_buf_4. The block's insertion delay from the clock pin is measured at
@@ -582,7 +586,11 @@ These parts are not measured as the chip will see them:
   figure.
 - The SRAMs are black boxes to DRC and LVS, and the DRC deck did not check
   density.
-- The scan_en tree is timed only by the flow, since sign-off holds scan_en
-  constant in both modes.
+- The scan_en tree (664 buffers in five levels, run a01) is timed only by
+  the flow, since sign-off holds scan_en constant in both modes. In that
+  timing the SCE pins of the hclk flops read -4.44 ns against the shift
+  mode's 10 ns bound on crossings from clk_core, because the port is declared
+  on clk_core. scan_en is static while the clocks run, so no path is missed
+  in use.
 - The ECO revision's est outputs are timed against a 20 fF load at the new
   pins. The routes from there to the precoder are the chip's.

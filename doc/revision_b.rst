@@ -203,7 +203,8 @@ No tool computes a functional patch, so ``make change`` builds it in steps.
    inverter pairs left out), or by a proof over every combination of a
    support of up to 22 register outputs and inputs. A net that depends on the
    new register never matches. The gates above the cut are the patch, written
-   as a small module.
+   as a small module. A net that neither method matches is copied as logic,
+   which costs spares but no correctness, since the proofs decide.
 3. ``tools/synth_patch.sh`` synthesizes the patch with only the spare kinds
    allowed, which also buffers fanouts over eight.
 4. ``flow/change_edit.tcl`` places the patch's gates by the mean of their
@@ -238,6 +239,10 @@ holds them outside it:
    the final database, netlist and parasitics, and the GDS is merged from the
    final DEF.
 
+The router joins every kept Via4 from below. Where a Metal5 wire joins two
+kept vias, the net therefore has a loop through Metal2 to Metal4 as well. Ten
+of the change's edited nets keep their Via4 vias and Metal5 wires (round m02).
+
 The edited nets are the nets whose pins change: the ties that lose a load,
 the cut nets that gain one, the nets that lose a register's D pin, and the
 new nets. Sign-off's frozen check starts from revision B's final DEF with
@@ -262,6 +267,64 @@ Scan                                            The qmap flop keeps its chain pl
                                                 as built and the scan shift simulation follows them
 Edited nets above Metal4                        Their Via4 and Metal5 wires stay, joined by landing pins
 ==============================================  =============================================================
+
+Results
+-------
+
+Revision B and its metal-only change are held to the base's limits. The
+figures come from the release run g11 (commit ebfbbd3) and equal those of the
+release run g08.
+
+.. image:: layout_b.png
+   :width: 600
+
+Revision B after placement, drawn from round k04, whose final DEF the release
+run g08 rebuilt byte for byte. The 114 spare clusters show as small squares
+where the logic leaves room, and they lie in the dense regions too.
+
+======================  ======================  =====================  =====================  ===
+Target                  Limit                   Revision B             Change (QMAP)          Met
+======================  ======================  =====================  =====================  ===
+clk_core, slow corner   8.333 ns, 250 ps        +1.165 ns              +1.164 ns              yes
+Hold, fast and slow     50 ps uncertainty       +0.047, +0.180 ns      +0.046, +0.177 ns      yes
+corners
+Scan shift mode         25 MHz on both clocks   +3.940 ns              +3.941 ns              yes
+Outline, pins           the base's              same                   same                   yes
+Spare cells             within 150 um of every  114 clusters, 3,078    43 used                yes
+                        cell, each kind         cells, 41,782 um2
+Utilization             none (54% at the        57.73%                 57.73%                 n/a
+                        base's start)
+Cells added, removed,   none (metal-only)       none                   0, 0, 0, 0             yes
+resized or moved
+Masks changed           Metal1 to Metal4,       none                   Metal1 to Metal4,      yes
+                        Via1 to Via3 only                              Via1 to Via3, with
+                                                                       114 nets edited
+Equivalence             frozen RTL, and the     proved                 proved                 yes
+                        patched RTL for the
+                        change
+Released runs but ahb   pass on the change's    pass                   pass (11 runs)         yes
+                        netlist
+Clock insertion delay   at most 2.7 ns          1.832 ns (slow)        1.832 ns (slow)        yes
+Static IR drop          3% per rail             0.043%                 0.043%                 yes
+DRC and LVS             kit decks, no waiver    0 markers, clean       0 markers, clean       yes
+Power on the workload   none                    72.7 mW                72.7 mW                n/a
+Coverage                90% lines and branches  100%, 100%             100%, 100%             yes
+Mutants                 26 of 30, 14 of 20      28 of 30, 19 of 20     28 of 30, 19 of 20     yes
+                        control
+======================  ======================  =====================  =====================  ===
+
+The change adds QMAP at bit 15 of WINDOW on 43 of the spares, with 114 nets
+edited on Metal1 to Metal4 and Via1 to Via3, no cell added, removed, moved or
+resized, and Via4 and everything above unchanged. ``make change-paths``
+reports the change's own paths, with the worst setup +3.354 ns into qmap and
+the worst hold +0.183 ns out of the quadrant registers (record of round m02).
+The released runs but ahb on the change's netlist (``make
+bench-released-change``) run in ``make signoff``, not in CI.
+
+The SRAM clock chooser used to collect the outputs of clock gates as
+candidate tree nets. In round k02 it hung bank 1's SRAM on its capture gate,
+which the equivalence and testbench checks caught. It now follows buffers
+only, and no released layout had taken a gated net (record of round k02).
 
 Runs
 ----

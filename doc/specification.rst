@@ -64,6 +64,8 @@ Note that this convention is the block's own. The line transmitters are outside
 this block, and their scrambler must follow the same shift direction, output
 bit, two steps per tone and binary quarter-turn mapping, or the estimates of
 many tones are turned by 90 or 180 degrees. The integration notes repeat this.
+The convention has not been confirmed against the line transmitters'
+definition, which is not available to the project.
 
 The metal-only change of revision B lets software select the mapping with the
 field QMAP, bit 15 of WINDOW, which resets to 0 (see :doc:`interface`)::
@@ -73,7 +75,10 @@ field QMAP, bit 15 of WINDOW, which resets to 0 (see :doc:`interface`)::
 
 The pilot walk stores q as mapped, so the value of QMAP at START holds for
 every line and window tone of the whole period. The vectors above are those of
-QMAP = 0. The released design has no QMAP.
+QMAP = 0. The released design has no QMAP. QMAP covers the two usual
+conventions of the mapping, binary and Gray. The scrambler's other
+conventions (shift direction, output bits, two steps a tone) stay unconfirmed
+against the line transmitters.
 
 Window
 ~~~~~~
@@ -257,6 +262,10 @@ read addresses a word whose write is still in flight. With LANES = 1 the two
 updates of a word read it twice before either half is written, and each write
 carries only its own half under the bit mask, so there the rule holds per
 half word: no read uses a half whose write is in flight.
+
+The requirements' architecture names a forwarding mux into the write. The
+block deviates from it, because with this schedule the mux would never
+select.
 
 Ingress timing
 ~~~~~~~~~~~~~~
@@ -528,6 +537,18 @@ period_end             the count and END closing a period
 collisions             the colliding requests of :doc:`interface`
 =====================  =====================================================
 
+Three mutants survive, because no test reaches them:
+
+======  ==============================================================
+Mutant  Change
+======  ==============================================================
+14      an extra read during a clear, which no output shows
+21      an inverted index bit, which the simulator folds away
+108     a lost reset on the first stage of the bridge request
+        synchronizer, which only a reset shorter than the specified
+        minimum reaches
+======  ==============================================================
+
 The testbench of revision B's metal-only change is this one with
 ``eco/qmap_bench.patch`` applied in the copy. The patch gives the testbench
 its own register table, in which WINDOW's writable bits are 0x0007_8FFF, and
@@ -573,6 +594,15 @@ value the block is built with. The frozen RTL synthesizes to 21,202 cells,
 4,577 of them flip-flops, and its routed layout (runs g01 and g02) holds
 28,287 placed cells, since the clock tree, the port buffers and about 980 hold
 buffers come on top. The design is not padded to reach 31,000 cells.
+
+Hold padding holds 1,149 buffers in the released base, 171 more than in run
+g02. Why it grew from run g02 to run g03 was not traced. Following each chain
+to its load gives 714 on SRAM inputs (444 on A_DIN), 181 on flop D and SCD
+pins and 254 that end behind other gates (record of run g04). The SRAMs' hold
+times, which the early SRAM clock covers only in part, take most of them. The
+150 MHz grade holds 709, since its longer SRAM lead covers more of the SRAMs'
+hold, revision B 1,305 and vce_s 1,052 (842 of them in its channels and 648
+on SRAM inputs, counted by ``scripts/hold_padding.py``).
 
 The locked limits set cells = 62,000 and describe it as a ceiling of twice the
 planned size. The sign-off command reads that number as the planned size and
