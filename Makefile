@@ -17,18 +17,25 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 GRADE ?=
 
 # Revision: empty for the released base, B for revision B with spare cells (make REVISION=B ...),
-# S for the small-outline derivative vce_s (make REVISION=S ...)
+# S for the small-outline derivative vce_s (make REVISION=S ...), C for revision C, laid out for
+# power and area (make REVISION=C ...)
 # Revision B is the 120 MHz base's netlist and constraints in a build folder of its own, with
 # the flow settings of flow/revision_b.tcl. The derivative is revision B in the chip's smaller
-# slot, with flow/derivative_s.tcl read after revision B's settings.
+# slot, with flow/derivative_s.tcl read after revision B's settings. Revision C is revision B
+# laid out again with flow/revision_c.tcl, which reads revision B's settings.
 REVISION ?=
-ifneq ($(filter B S,$(REVISION)),)
+ifneq ($(filter B S C,$(REVISION)),)
 ifneq ($(GRADE),)
 $(error REVISION=$(REVISION) has no speed grade)
 endif
 BUILD ?= build/$(DESIGN)_$(shell echo $(REVISION) | tr A-Z a-z)
 else ifneq ($(REVISION),)
-$(error REVISION is empty, B or S, not $(REVISION))
+$(error REVISION is empty, B, S or C, not $(REVISION))
+endif
+
+# Revision C synthesizes the copy of the frozen RTL that eco/gating.mk patches with clock gates
+ifeq ($(REVISION),C)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_c.json"))["files"]))')
 endif
 
 ifeq ($(GRADE),)
@@ -54,9 +61,12 @@ endif
 ifeq ($(REVISION),S)
 GRADE_SETTINGS := flow/derivative_s.tcl
 endif
+ifeq ($(REVISION),C)
+GRADE_SETTINGS := flow/revision_c.tcl
+endif
 export GRADE_SETTINGS
 FLOW := flow/config.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl $(GRADE_SETTINGS) \
-	$(if $(filter S,$(REVISION)),flow/revision_b.tcl)
+	$(if $(filter S C,$(REVISION)),flow/revision_b.tcl)
 NEIGHBORS := $(wildcard flow/neighbors/*.txt)
 LAYOUT_FLOW := $(FLOW) $(wildcard $(PNR_HOOKS)/*.tcl)
 
@@ -183,6 +193,7 @@ include flow/handoff.mk
 include flow/checks.mk
 include flow/eco.mk
 include eco/qmap.mk
+include eco/gating.mk
 include eco/qmap_bench.mk
 include flow/change.mk
 
@@ -247,6 +258,38 @@ added-cells: $(BUILD)/final/$(DESIGN).odb
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
 	    | tee $(BUILD)/final/added_cells.txt
 
+# Workload power of a sign-off run by group, unit and origin, on this layout's DEF and netlist
+# POWER_RUN is a run of the sign-off command on this layout that made its power check. The
+# layout is not rebuilt here, since the run belongs to the layout as it stands; a run of
+# another layout fails on the instance names.
+POWER_RUN ?= build/signoff/$(notdir $(BUILD))
+SRAM_LIBERTY := $(KIT_VIEWS)/sg13g2_sram/lib/$(SRAM)
+power_breakdown = $(PYTHON) scripts/power_breakdown.py --instances $(1) \
+	    --activity $(POWER_RUN)/activity/activity.tcl --power-script $(POWER_RUN)/power/power.tcl \
+	    $(if $(wildcard $(POWER_RUN)/report.json),--report $(POWER_RUN)/report.json) \
+	    $(if $(AREA_REPORT),--area-report $(AREA_REPORT)) \
+	    --def $(BUILD)/final/$(DESIGN).def --placed-def $(BUILD)/place/$(DESIGN).def --netlist $(BUILD)/synth/$(DESIGN).v \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --sram-liberty $(SRAM_LIBERTY)_typ_1p20V_25C.lib --sram-liberty $(SRAM_LIBERTY)_slow_1p08V_125C.lib \
+	    --sram-liberty $(SRAM_LIBERTY)_fast_1p32V_m55C.lib
+
+# Workload power estimate of a stage at the typical corner, on the activity of a sign-off power
+# run (POWER_RUN), with placement parasitics or the final stage's typical SPEF
+ESTIMATE_STAGE ?= clock
+.PHONY: power-estimate
+power-estimate: $(BUILD)/$(ESTIMATE_STAGE)/$(DESIGN).odb
+	STAGE_DEF=$(BUILD)/$(ESTIMATE_STAGE)/$(DESIGN).def SDC_FILES="$(SDC_FUNC)" \
+	    STAGE_PARASITICS=$(if $(filter final,$(ESTIMATE_STAGE)),$(BUILD)/final/$(DESIGN)_typical.spef,placement) \
+	    ACTIVITY=$(POWER_RUN)/activity/activity.tcl \
+	    openroad -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(ESTIMATE_STAGE)/power_estimate.log flow/power_estimate.tcl \
+	    | grep '^power:'
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(call power_breakdown,$(POWER_RUN)/power/instances.tsv) --csv $(BUILD)/final/power_breakdown.csv \
+	    | tee $(BUILD)/final/power_breakdown.txt
+
 # Equivalence of the synthesized, placed and final netlists with the RTL
 equiv-synth: $(BUILD)/synth/$(DESIGN).v
 	LANES=$(LANES) RTL_FILES="$(RTL)" $(EQUIV_SCRIPT) --netlist $< --stages $(BUILD)/synth/stages \
@@ -280,11 +323,14 @@ REVISION_B_CHECKS := equiv-final check-floorplan check-clock-latency check-tm2 c
 REVISION_S_CHECKS := equiv-final check-floorplan check-floorplan-bad check-pin-order check-pin-order-bad \
 	check-clock-latency check-tm2 check-handoff-base check-port-models-base scan-shift four-state check-spares \
 	check-spares-bad
+REVISION_C_CHECKS := equiv-final gating-equiv gating-equiv-bad check-floorplan check-clock-latency check-tm2 \
+	check-handoff-base check-port-models-base scan-shift four-state check-spares check-spares-bad check-spare-clock \
+	check-spare-clock-bad spare-clock-timing power-breakdown power-breakdown-bad
 CHANGE_CHECKS := qmap-changed qmap-changed-bad qmap-turns qmap-turns-bad change-equiv bench-released-change \
 	bench-released-change-bad check-change-clock-latency scan-shift-change four-state-change check-tm2-change \
 	check-handoff-b-eco check-port-models-b-eco
 
-.PHONY: signoff-base signoff-eco signoff-150 gds-150 gds-b scan-shift-eco four-state-eco
+.PHONY: signoff-base signoff-eco signoff-150 gds-150 gds-b gds-c scan-shift-eco four-state-eco
 
 run_signoff = signoff run signoff/$(1).toml --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 run_checks = for check in $(1); do \
@@ -310,6 +356,11 @@ run_revision_s_checks = for check in $(REVISION_S_CHECKS); do \
 	    $(MAKE) --no-print-directory REVISION=S $$check NETLIST=build/$(DESIGN)_s/final/$(DESIGN).v \
 	        || failed="$$failed $$check(S)"; \
 	done
+run_revision_c_checks = for check in $(REVISION_C_CHECKS); do \
+	    echo "signoff: make REVISION=C $$check"; \
+	    $(MAKE) --no-print-directory REVISION=C $$check NETLIST=build/$(DESIGN)_c/final/$(DESIGN).v \
+	        || failed="$$failed $$check(C)"; \
+	done
 
 # Layout of the 150 MHz grade
 gds-150:
@@ -323,12 +374,16 @@ gds-b:
 gds-s:
 	$(MAKE) --no-print-directory REVISION=S gds
 
+# Layout of revision C
+gds-c:
+	$(MAKE) --no-print-directory REVISION=C gds
+
 # At most SIGNOFF_JOBS runs of the sign-off command at once, each with its own log
 # Six side by side filled the machine's 47 GB, and the kernel stopped one (run g10).
-SIGNOFF_CONFIGS := vce vce_eco vce_150 vce_b vce_b_eco vce_s
+SIGNOFF_CONFIGS := vce vce_eco vce_150 vce_b vce_b_eco vce_s vce_c
 SIGNOFF_JOBS ?= 4
 
-signoff: gds eco gds-150 gds-b change gds-s
+signoff: gds eco gds-150 gds-b change gds-s gds-c
 	mkdir -p build/signoff
 	rm -f build/signoff/*.failed
 	failed=""; \
@@ -346,6 +401,7 @@ signoff: gds eco gds-150 gds-b change gds-s
 	$(run_grade_checks); \
 	$(run_revision_b_checks); \
 	$(run_revision_s_checks); \
+	$(run_revision_c_checks); \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
@@ -386,7 +442,7 @@ scan-shift-eco four-state-eco: %-eco: $(ECO_FINAL)/$(DESIGN).odb
 
 # Pictures
 pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png doc/layout_150.png doc/layout_b.png \
-	doc/layout_s.png
+	doc/layout_s.png doc/layout_c.png
 
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_WIRES=false \
@@ -410,6 +466,10 @@ doc/layout_b.png: gds-b
 
 doc/layout_s.png: gds-s
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(DESIGN)_s/final/$(DESIGN).def PICTURE_WIRES=true PICTURE_SUPPLY=false \
+	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
+
+doc/layout_c.png: gds-c
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(DESIGN)_c/final/$(DESIGN).def PICTURE_WIRES=true PICTURE_SUPPLY=false \
 	    PICTURE_RESOLUTION=3.5 PICTURE_PNG=$@ openroad -exit -no_splash -no_init flow/picture.tcl
 
 # Integration checks

@@ -746,3 +746,130 @@ follow, in the reader's order.
      - CI runs the derivative's flow through placement once, and its time is
        recorded.
      - CI's step times in the release record
+
+Findings of revision C's plan review
+------------------------------------
+
+The plan for revision C (:doc:`revision_c`) was given, with the requirements
+and the work order and nothing else, to a reader who had no part in it, with
+the task of breaking it by concrete cases. The reader recomputed the plan's
+figures from the kit's Liberty and LEF and ran no tools. The work order
+carried the cases E1 to E5 from an earlier reading, and the reader's cases C1
+to C7 follow them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The SRAM share is uncertain by more than the cut: the typical Liberty
+       gives about 59 mW for eight busy banks, the slow one about 48 mW, and
+       run g02 said 51.0 mW, so the rest of 72.7 mW lies between 13.7 and
+       24.3 mW.
+     - serious
+     - The breakdown reads sign-off's own power run of revision B (c00),
+       whose instance lines add up to its 72.694 mW. Each bank is accessed
+       in 82.6% of the cycles, and the typical Liberty gives 59.1 to 61.0 mW
+       for the real accesses. Sign-off's 51.0 mW weights the states of A_CLK
+       by independent pin duties, which reproduces its 50.972 mW of internal
+       power exactly. The goal is judged on that figure, so the rest is
+       21.675 mW.
+     - run c00, ``make REVISION=B power-breakdown``
+   * - E2
+     - The measures that the Liberty bounds save about 1.3 mW at most, so
+       the rest must come from the clock network, downsizing and RTL gating.
+     - moderate
+     - The breakdown puts 1.92 mW on the spares' clock (the tool counts
+       each flop's clock pin twice), 7.43 mW on the clock network and
+       8.24 mW on flops with ungated clocks. The plan ranks all six measures
+       with estimates, and each round records the groups.
+     - plan's measure table; rounds c02 and c03
+   * - E3
+     - One clock gate per spare cluster saves only about 0.39 mW, and one
+       gate per flop adds 7,033 um2.
+     - moderate
+     - One gate for each part of a spare area, ten in all, with a branch of
+       its own that feeds spare flops alone, so the whole branch stops.
+       Its enable comes from a register that loads a tie-low cell (round
+       c03 showed a tied enable leaving the spare flops untimed). Timed
+       with the enables high at both corners.
+     - ``make check-spare-clock`` and its bad input, ``make
+       spare-clock-timing``, the scan shift simulation, sign-off power
+   * - E4
+     - The SRAM's A_DIN hold grows 2.8 times from fast to slow, so a step
+       that checks hold at fast alone can remove a needed pad.
+     - moderate
+     - Every repair and the power recovery time the slow and fast corners
+       together, each on its own extraction after routing. The hold
+       buffers are kept out of the recovery.
+     - hold at both corners in each round record and in sign-off
+   * - E5
+     - Repair limits equal to sign-off's at placement leave nets that go
+       over after routing around the SRAM strips.
+     - minor
+     - 10% of the slew and capacitance limits is kept in hand until route
+       repair.
+     - route repair's counts in each round record
+   * - C1
+     - At the low end of the plan's estimates the area misses 545,000 um2
+       by 425 um2, and more once the spare branches' buffers are counted.
+     - serious
+     - The tie cells of the SRAM pins are shared (C2), and the RTL gates'
+       synthesis gave -8,332 um2, twice the plan's guess. Each round
+       records the area by origin against the goal.
+     - rounds c02 and c03, sign-off's cell_area_um2
+   * - C2
+     - The plan kept 521 single-pin ties on the SRAM edges for a wrong
+       reason: eight pins 11.24 um apart span 78.7 um, and a tie net has no
+       timing, so 448 ties (3,251 um2) can go.
+     - moderate
+     - Neighbouring SRAM pins share a tie cell, eight at most within 90 um,
+       and the shared nets are dont_touch.
+     - round c03 (448 ties taken out), sign-off's drc, lvs and antenna
+   * - C3
+     - The normalizer (1.8 mW idle), sequencer, pilot and the banks'
+       other registers are neither ranked nor rejected, and 67 ungated
+       flops are not attributed.
+     - moderate
+     - The patch gates 787 bits in ten groups across u_regs, u_bist,
+       u_normalizer, u_sequencer, u_pilot and u_ingress, each with its
+       estimate. The normalizer's product registers and the banks' BIST
+       staging registers are listed as not taken, with their reasons.
+     - the plan's measure f and measures not taken
+   * - C4
+     - A margin can only add buffers on one placement, yet the plan cited
+       fewer.
+     - minor
+     - The trial is rerun with only the margin changed (1,056 to 1,232
+       buffers at placement), and round c02n repeats round c02 without
+       it.
+     - record of round c02
+   * - C5
+     - Power recovery can turn the SRAM inputs' hold pads into smaller
+       cells, and nothing times the rerouted nets.
+     - moderate
+     - The hold buffers are kept out of recovery. Route repair extracts
+       the rerouted layout and reports setup and hold at both corners.
+     - route repair's report in each round, sign-off hold
+   * - C6
+     - Fewer spare clusters is rejected without a binding limit, although
+       the farthest spare stands at 134 um of 150 um.
+     - moderate
+     - None. The lattice's 130 um and a cluster's 20 um extent make 150 um
+       at the lattice's farthest point, which is the rule. A longer lattice
+       breaks the rule wherever a cell stands at such a point.
+     - ``make REVISION=C check-spares``
+   * - C7
+     - Measure a's checks are missing, and the free tie-high cell could be
+       removed or moved by a later step.
+     - minor
+     - The gate, its enable register and its ties are fixed in a spare
+       cluster, the ties dont_touch from the start and the gate and
+       register after the tree. The check traces every spare flop and
+       fails on a layout with one tie-high cell taken out.
+     - ``make check-spare-clock`` and ``check-spare-clock-bad``

@@ -81,8 +81,9 @@ SPARE_REACH := 150
 check_spares = $(PYTHON) scripts/check_spares.py --def $(1) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	--lef $(PLATFORM_DIR)/lef/$(SRAM).lef --settings flow/revision_b.tcl --reach $(SPARE_REACH)
 
-# Layout whose spares are checked: revision B's, or the derivative's with REVISION=S
-SPARES_BUILD := $(if $(filter S,$(REVISION)),$(BUILD),$(CHANGE_BASE))
+# Layout whose spares are checked: revision B's, or the derivative's or revision C's with
+# REVISION=S or C
+SPARES_BUILD := $(if $(filter S C,$(REVISION)),$(BUILD),$(CHANGE_BASE))
 
 .PHONY: check-spares check-spares-bad
 
@@ -98,6 +99,39 @@ check-spares-bad: $(SPARES_BUILD)/final/$(DESIGN).odb
 	else \
 	    echo "check-spares-bad: PASS, the check failed on the bad input"; \
 	fi
+
+# Spare flops behind their gates, each clocked by moving one gate's enable to its tie-high cell
+check_spare_clock = $(PYTHON) scripts/check_spare_clock.py --def $(1)
+
+.PHONY: check-spare-clock check-spare-clock-bad
+
+check-spare-clock: $(SPARES_BUILD)/final/$(DESIGN).odb
+	$(call check_spare_clock,$(SPARES_BUILD)/final/$(DESIGN).def)
+
+# Bad input: one gate's tie-high cell taken out, which leaves its flops without a metal-only enable
+check-spare-clock-bad: $(SPARES_BUILD)/final/$(DESIGN).odb
+	mkdir -p $(SPARES_BUILD)/check_bad
+	sed -E '/^ *- spare_gate0_tie_high /d' $(SPARES_BUILD)/final/$(DESIGN).def > $(SPARES_BUILD)/check_bad/spare_clock.def
+	if $(call check_spare_clock,$(SPARES_BUILD)/check_bad/spare_clock.def); then \
+	    echo "check-spare-clock-bad: FAIL, the check passed a gate without its tie-high cell"; exit 1; \
+	else \
+	    echo "check-spare-clock-bad: PASS, the check failed on the bad input"; \
+	fi
+
+# Spare flops timed with their gates open, at the slow and fast corner
+.PHONY: spare-clock-timing
+spare-clock-timing: $(SPARES_BUILD)/final/$(DESIGN).odb
+	mkdir -p $(SPARES_BUILD)/checks
+	failed=0; \
+	for corner in slow fast; do \
+	    log=$(SPARES_BUILD)/checks/spare_timing_$$corner.log; \
+	    STAGE_STEM=$(SPARES_BUILD)/final/$(DESIGN) TIMING_CORNER=$$corner SDC_FILES="$(SDC_FUNC)" \
+	        openroad -exit -no_splash -no_init flow/spare_clock_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep '^spare_timing:' $$log; \
+	    grep -q "^spare_timing: $$corner: done" $$log || { failed=1; echo "spare_timing: FAIL $$corner did not finish"; }; \
+	    ! grep -q "^spare_timing: .*FAIL" $$log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # Own checks of the change's final netlist: its proof against the patched RTL with scan_en
 # held at 0, the released runs but ahb on it, and revision B's clock insertion check

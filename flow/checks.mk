@@ -130,3 +130,20 @@ check-pin-order:
 
 check-pin-order-bad:
 	@tests/cases/pin_order_bad/run.sh $(BASE_DEF) $(PINS_DEF) $(CHECK_OUT)/pin_order_bad
+
+# Bad input of the power breakdown: the run's instance table cut to half its lines
+.PHONY: power-breakdown-bad
+
+power-breakdown-bad:
+	@folder=$$(mktemp -d) && trap 'rm -rf "$$folder"' EXIT && \
+	lines=$$(wc -l < $(POWER_RUN)/power/instances.tsv) && \
+	head -n $$((lines / 2)) $(POWER_RUN)/power/instances.tsv > $$folder/instances.tsv && \
+	echo "power-breakdown-bad: instance table cut from $$lines to $$((lines / 2)) lines" && \
+	if $(call power_breakdown,$$folder/instances.tsv) > $$folder/breakdown.log 2>&1; then \
+	    echo "power-breakdown-bad: FAIL, the breakdown passed a table with half its instances gone"; exit 1; \
+	elif grep '^power_breakdown: error' $$folder/breakdown.log; then \
+	    echo "power-breakdown-bad: PASS, the breakdown failed on the bad input"; \
+	else \
+	    tail -n 5 $$folder/breakdown.log; \
+	    echo "power-breakdown-bad: FAIL, the breakdown stopped without its own error"; exit 1; \
+	fi

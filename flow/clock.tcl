@@ -269,7 +269,7 @@ read_built_constraints $::env(SDC_FUNC)
 
 # Repair setup and hold at the slow and fast corners together
 estimate_parasitics -placement
-repair_design
+repair_design_early
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

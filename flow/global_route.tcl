@@ -18,7 +18,7 @@ report_corner_slack global_route_first
 
 # Repair on the global routes and route the changed nets again
 global_route -start_incremental
-repair_design
+repair_design_early
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -40,7 +40,10 @@ detailed_placement
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design_early
+if {[info exists sram_tie_fanout]} {
+  share_sram_ties $sram_tie_fanout $sram_tie_span
+}
 adopt_loose_cells
 detailed_placement
 

@@ -31,13 +31,46 @@ proc read_routed_wires {stage_out} {
 read_routed_wires $stage_out
 report_corner_slack routed
 
+# Give the hold buffers and every buffer or inverter on the nets of the ports named
+proc recovery_exceptions {ports} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      lappend kept [$inst getName]
+    }
+  }
+  set pending {}
+  foreach port $ports {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst getName] in $kept} continue
+      lappend kept [$inst getName]
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  puts "route_repair: [llength $kept] hold and reset port buffers kept out of power recovery"
+  return [get_cells $kept]
+}
+
 # Repair the paths that miss and route the changed nets again
 # Extraction drops the router's patches from the database in memory, so a clean layout is
 # passed on as the router wrote it, and a repaired one is written before it is extracted.
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "route_repair: worst setup slack %.3f ns, worst hold slack %.3f ns on extracted wires" $setup_slack $hold_slack]
-if {$setup_slack >= $route_setup_margin && $hold_slack >= 0.0} {
+set recover_power [info exists route_power_recovery]
+if {!$recover_power && $setup_slack >= $route_setup_margin && $hold_slack >= 0.0} {
   puts "route_repair: nothing to repair"
   foreach extension {odb def} {
     set copy $stage_out/$design.$extension
@@ -48,6 +81,20 @@ if {$setup_slack >= $route_setup_margin && $hold_slack >= 0.0} {
 }
 global_route -start_incremental
 repair_design
+
+# Give the setup slack beyond the margin to power and area, where the layout asks for it
+# Downsizing and removing buffers can take hold slack too, so hold is repaired again after it
+# at both corners, the slow one included, where the SRAM inputs' hold is worst.
+# The hold buffers and the buffers of the reset ports' nets are kept out of it. The flow times
+# the functional mode alone, and the reset ports reach the registers through their bypass in
+# scan shift, which only sign-off times.
+if {$recover_power} {
+  set kept [recovery_exceptions {rst_core_n hresetn}]
+  set_dont_touch $kept
+  repair_timing -recover_power $route_power_recovery -setup_margin $route_power_margin
+  unset_dont_touch $kept
+  report_corner_slack recovered
+}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 0.0
 detailed_placement

@@ -70,7 +70,7 @@ proc replace_scan_flops {} {
 proc remove_idle_ties {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [[lindex [$inst getITerms] end] getNet]
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
@@ -352,6 +352,17 @@ proc split_clusters {items size} {
       [split_clusters [lrange $sorted $lower_count end] $size]]
 }
 
+# Tell whether a buffer belongs to a tree built before, or drives one
+# Such a buffer stays as one load of the new tree, so that a reset net ahead of another's tree
+# keeps that tree whole.
+proc built_tree_buffer {inst} {
+  if {[$inst isDoNotTouch]} {
+    return 1
+  }
+  set out [$inst findITerm X]
+  return [expr {[$out getNet] ne "NULL" && [[$out getNet] isDoNotTouch]}]
+}
+
 # Build a buffer tree by place on a net, and keep repair off it
 # The loads are clustered by place, at most fanout to a buffer (Liberty's fanout limit is
 # eight), and each buffer stands at its cluster's centre. Level by level the buffers are
@@ -374,7 +385,7 @@ proc build_buffer_tree {root_net prefix fanout masters root_x root_y} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![built_tree_buffer $inst]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL"} {
           lappend pending $out
@@ -387,7 +398,13 @@ proc build_buffer_tree {root_net prefix fanout masters root_x root_y} {
       lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
   }
+  set held {}
   foreach item $items {
+    set inst [[lindex $item 2] getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
     [lindex $item 2] disconnect
   }
   foreach inst $old_buffers {
@@ -438,6 +455,9 @@ proc build_buffer_tree {root_net prefix fanout masters root_x root_y} {
     if {$root} break
   }
   [lindex $items 0 2] connect $root_net
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
 
   # Keep repair off the tree, its buffers' sizes included
   foreach net $tree_nets {
@@ -464,10 +484,14 @@ proc build_scan_enable_tree {} {
 
 # Build the core reset trees from roots beside the synchronizer's output gates
 # Synthesis splits the core reset over a few drivers of the same gate. Each driven net that
-# reaches more than a hundred RESET_B pins gets its own tree; the others are tied off or come
-# from a port.
+# reaches more than a hundred RESET_B pins gets its own tree, or more than the layout's own
+# count where it sets one; the others are tied off or come from a port.
 proc build_reset_tree {} {
-  global reset_tree_fanout reset_tree_buffers
+  global reset_tree_fanout reset_tree_buffers reset_tree_least_pins
+  set least 100
+  if {[info exists reset_tree_least_pins]} {
+    set least $reset_tree_least_pins
+  }
   set block [ord::get_db_block]
   set roots {}
   foreach net [$block getNets] {
@@ -480,7 +504,7 @@ proc build_reset_tree {} {
         incr resets
       }
     }
-    if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]] || $resets <= 100} continue
+    if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]] || $resets <= $least} continue
     lappend roots [list $net $driver $resets]
   }
   if {![llength $roots]} {

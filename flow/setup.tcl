@@ -284,6 +284,80 @@ proc set_wire_values {} {
   set_via_resistance $::estimate_via_resistance
 }
 
+# Repair slew and capacitance ahead of routing, with the margin that the settings keep
+# A layout that sets the margin keeps that share of each limit in hand until route repair,
+# which works to the full limits, since nets just under a limit at placement go over once
+# they are routed around the SRAMs.
+proc repair_design_early {} {
+  global early_repair_margin
+  if {[info exists early_repair_margin]} {
+    repair_design -slew_margin $early_repair_margin -cap_margin $early_repair_margin
+  } else {
+    repair_design
+  }
+}
+
+# Share the tie cells of neighbouring SRAM pins
+# Repair gives every tied SRAM pin a tie cell of its own. Pins next to each other along the
+# SRAM's edge take one tie cell, up to the fanout limit within the span given, and the shared
+# nets are dont_touch so that later repairs leave them whole.
+proc share_sram_ties {fanout span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set removed 0
+  set shared 0
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend srams $inst
+    }
+  }
+  foreach sram $srams {
+    set tied [dict create]
+    foreach iterm [$sram getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set members [$net getITerms]
+      if {[llength $members] != 2 || [llength [$net getBTerms]]} continue
+      set tie ""
+      foreach member $members {
+        if {[string match sg13g2_tie* [[[$member getInst] getMaster] getName]]} {
+          set tie [$member getInst]
+        }
+      }
+      if {$tie eq "" || [$tie isDoNotTouch]} continue
+      lassign [$iterm getAvgXY] found x y
+      dict lappend tied [[$tie getMaster] getName] [list $x $iterm $tie $net]
+    }
+    dict for {master pins} $tied {
+      set group {}
+      foreach pin [concat [lsort -integer -index 0 $pins] [list {}]] {
+        if {[llength $group] && ([llength $pin] == 0 || [llength $group] == $fanout ||
+            [lindex $pin 0] - [lindex $group 0 0] > $span * $dbu)} {
+          set keep [lindex $group [expr {[llength $group] / 2}]]
+          set kept_net [lindex $keep 3]
+          foreach member $group {
+            if {$member eq $keep} continue
+            lassign $member x iterm tie net
+            $iterm disconnect
+            $iterm connect $kept_net
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr removed
+          }
+          $kept_net setDoNotTouch 1
+          incr shared
+          set group {}
+        }
+        if {[llength $pin]} {
+          lappend group $pin
+        }
+      }
+    }
+  }
+  puts "ties: SRAM pins share $shared tie cells, $removed taken out"
+}
+
 # Find instances by name pattern, with either hierarchy separator
 proc find_insts {pattern} {
   set found {}

@@ -211,7 +211,7 @@ proc core_reset_net {} {
 # flops are clocked, reset and scan-enabled from the start with D tied low, and stay free of
 # dont_touch until the clock tree is built. Every cell is FIXED, so the placer works around it.
 proc insert_spare_cells {} {
-  global spare_reach spare_cluster spare_row_width spare_tie spare_tie_fanout
+  global spare_reach spare_cluster spare_row_width spare_tie spare_tie_fanout spare_clock_gate
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -234,16 +234,43 @@ proc insert_spare_cells {} {
   set cells 0
   set area 0.0
   set skipped 0
+  set gates 0
   foreach rect [spare_areas] {
     lassign $rect x0 y0 x1 y1
     puts [format "spares: area %.1f x %.1f um at (%.1f, %.1f)" [expr {($x1 - $x0) / double($dbu)}] \
         [expr {($y1 - $y0) / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
-    foreach point [spare_lattice $rect $reach] {
+    set points [spare_lattice $rect $reach]
+
+    # Give each part of the area a clock gate for its spare flops, in the cluster nearest its middle
+    set clock_of_point {}
+    set gate_cells_of_point [dict create]
+    foreach point $points {
+      lappend clock_of_point $clock
+    }
+    if {[info exists spare_clock_gate]} {
+      foreach {members host} [spare_gate_parts $rect $points] {
+        set gate_cells [spare_gate $gates $clock $scan_en $reset $tie_master $tie_pin]
+        set gated [[[lindex $gate_cells 0] findITerm GCLK] getNet]
+        foreach member $members {
+          lset clock_of_point $member $gated
+        }
+        dict set gate_cells_of_point $host $gate_cells
+        incr gates
+      }
+    }
+
+    set point_index 0
+    foreach point $points {
       lassign $point cx cy
       set prefix spare$clusters
+      set cluster_clock [lindex $clock_of_point $point_index]
 
       # Create the cluster's cells
       set insts {}
+      if {[dict exists $gate_cells_of_point $point_index]} {
+        set insts [dict get $gate_cells_of_point $point_index]
+      }
+      incr point_index
       set inputs {}
       foreach {master_name count} $spare_cluster {
         set master [$db findMaster $master_name]
@@ -255,7 +282,7 @@ proc insert_spare_cells {} {
             set pin [[$iterm getMTerm] getName]
             if {[string match sg13g2_sdf* $master_name]} {
               switch -- $pin {
-                CLK { $iterm connect $clock }
+                CLK { $iterm connect $cluster_clock }
                 RESET_B { $iterm connect $reset }
                 SCE { $iterm connect $scan_en }
                 D { lappend inputs $iterm }
@@ -296,7 +323,7 @@ proc insert_spare_cells {} {
       # Keep repair off the gates, diodes and ties
       foreach inst $insts {
         set master [$inst getMaster]
-        if {![string match sg13g2_sdf* [$master getName]]} {
+        if {![string match sg13g2_sdf* [$master getName]] && ![regexp {^spare_gate\d+$} [$inst getName]]} {
           $inst setDoNotTouch 1
         }
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -305,14 +332,89 @@ proc insert_spare_cells {} {
       incr clusters
     }
   }
-  puts [format "spares: %d clusters, %d cells, %.2f um2" $clusters $cells $area]
+  puts [format "spares: %d clusters, %d cells, %.2f um2, %d clock gates" $clusters $cells $area $gates]
 }
 
-# Mark the spare flops dont_touch, once the clock tree holds them
+# Split an area's cluster centres into parts no wider or taller than the gate span
+# Returns each part's member indices and the index of the centre nearest the part's middle.
+proc spare_gate_parts {rect points} {
+  global spare_gate_span
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $rect x0 y0 x1 y1
+  set span [expr {$spare_gate_span * $dbu}]
+  set columns [expr {max(1, int(ceil(($x1 - $x0) / $span)))}]
+  set rows [expr {max(1, int(ceil(($y1 - $y0) / $span)))}]
+  set parts [dict create]
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set column [expr {min($columns - 1, int(($x - $x0) * $columns / ($x1 - $x0)))}]
+    set row [expr {min($rows - 1, int(($y - $y0) * $rows / ($y1 - $y0)))}]
+    dict lappend parts "$column $row" $index
+    incr index
+  }
+  set result {}
+  dict for {key members} $parts {
+    set mean_x 0.0
+    set mean_y 0.0
+    foreach member $members {
+      lassign [lindex $points $member] x y
+      set mean_x [expr {$mean_x + $x / double([llength $members])}]
+      set mean_y [expr {$mean_y + $y / double([llength $members])}]
+    }
+    set host ""
+    set host_distance inf
+    foreach member $members {
+      lassign [lindex $points $member] x y
+      set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+      if {$distance < $host_distance} {
+        set host $member
+        set host_distance $distance
+      }
+    }
+    lappend result $members $host
+  }
+  return $result
+}
+
+# Create a spare clock gate whose enable register loads a tie-low cell, with a free tie-high cell
+# The gate's test enable is scan_en, so the spare flops shift with their chains. The enable comes
+# from a register with the core reset rather than from the tie cell itself, since timing takes a
+# tied enable for a stopped clock even in scan shift, which would leave the spare flops and the
+# scan inputs that they drive untimed. A metal-only change clocks the part's spare flops by
+# moving the register's D from the tie-low cell to the tie-high cell.
+proc spare_gate {index clock scan_en reset tie_master tie_pin} {
+  global spare_clock_gate
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set name spare_gate$index
+  set gate [odb::dbInst_create $block [$db findMaster $spare_clock_gate] $name]
+  set flop [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] ${name}_enable_flop]
+  set low [odb::dbInst_create $block $tie_master ${name}_tie_low]
+  set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie_high]
+  set enable [odb::dbNet_create $block ${name}_enable]
+  set held [odb::dbNet_create $block ${name}_low]
+  set gated [odb::dbNet_create $block ${name}_clock]
+  $gated setSigType CLOCK
+  [$gate findITerm CLK] connect $clock
+  [$gate findITerm SCE] connect $scan_en
+  [$gate findITerm GATE] connect $enable
+  [$gate findITerm GCLK] connect $gated
+  [$flop findITerm CLK] connect $clock
+  [$flop findITerm RESET_B] connect $reset
+  [$flop findITerm SCE] connect $scan_en
+  [$flop findITerm D] connect $held
+  [$flop findITerm Q] connect $enable
+  [$low findITerm $tie_pin] connect $held
+  $held setDoNotTouch 1
+  return [list $gate $flop $low $high]
+}
+
+# Mark the spare flops and clock gates dont_touch, once the clock tree holds them
 proc fix_spare_flops {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare*_sdf* [$inst getName]]} {
+    if {[string match spare*_sdf* [$inst getName]] || [regexp {^spare_gate\d+(_enable_flop)?$} [$inst getName]]} {
       $inst setDoNotTouch 1
       incr count
     }

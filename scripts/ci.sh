@@ -67,6 +67,16 @@ step derivative-flow make REVISION=S place
 step derivative-early signoff run signoff/vce_s.toml --early build/vce_s/place/vce.def --out build/ci/so_s_early
 step derivative-floorplan make REVISION=S check-floorplan
 
+# Revision C: its clock-gated sources and their proof against the frozen RTL, its bench,
+# coverage and mutants, the flow through placement, the early check and the floorplan check
+step revision-c-sources make gating-sources
+step revision-c-proof make REVISION=C gating-equiv
+step revision-c-proof-bad-input make REVISION=C gating-equiv-bad
+step revision-c-function signoff run signoff/vce_c.toml --only lock,design,bench,coverage,mutants --out build/ci/so_c_function
+step revision-c-flow make REVISION=C place
+step revision-c-early signoff run signoff/vce_c.toml --early build/vce_c/place/vce.def --out build/ci/so_c_early
+step revision-c-floorplan make REVISION=C check-floorplan
+
 # The metal-only change: its patched sources, bench, coverage and mutants, and the quarter turns
 step change-sources make qmap-sources
 step change-function signoff run signoff/vce_b_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/so_b_eco_function

@@ -58,6 +58,14 @@ foreach file $::env(LATENCY_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# Open the spare clock gates, whose enables their registers hold low
+# Their flops are measured as a metal-only change that re-ties an enable would clock them.
+set spare_gates [get_pins -quiet spare_gate*/GATE]
+if {[llength $spare_gates]} {
+  set_case_analysis 1 $spare_gates
+  puts "clock_latency: $corner: [llength $spare_gates] spare clock gates opened"
+}
+
 # Check that the SPEF annotates every driven net
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated

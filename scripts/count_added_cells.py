@@ -120,32 +120,15 @@ def prefix(name):
     return re.sub(r"\d+", "#", leaf)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--placed-def", help="the placement stage's DEF, to tell its repairs from later ones")
-    parser.add_argument("--top", type=int, default=20)
-    args = parser.parse_args()
-
-    print(f"count_added_cells: reading {args.def_file}")
-    outputs, blocks = read_lefs(args.lef)
-    synthesized = {name for name, master in read_netlist(args.netlist).items() if master not in blocks}
-    components, nets = read_def(args.def_file)
-    placed_names = None
-    if args.placed_def:
-        print(f"count_added_cells: reading {args.placed_def}")
-        placed_names = set(read_def(args.placed_def, with_nets=False)[0])
-
-    # Leave out fill and macros, and find the cells that synthesis did not make
+# Leave out fill and macros, and find the cells that synthesis did not make
+def select_cells(components, synthesized, blocks):
     cells = {name: master for name, master in components.items() if not FILL.match(master) and master not in blocks}
     added = {name: master for name, master in cells.items() if name not in synthesized}
-    removed = len([name for name in synthesized if name not in components])
-    print(f"count_added_cells: {len(synthesized)} synthesized cells, {len(cells)} placed without fill and macros, "
-          f"{len(added)} added, {removed} synthesized cells removed")
+    return cells, added
 
-    # Find each net's driver and each instance's input nets
+
+# Find each net's driver and each instance's input nets
+def connect(components, nets, outputs):
     driver = {}
     inputs = collections.defaultdict(list)
     loads = collections.defaultdict(list)
@@ -159,9 +142,12 @@ def main():
             elif inst in components:
                 inputs[inst].append(net)
                 loads[net].append((inst, pin))
+    return driver, inputs, loads
 
-    # Trace a buffer back through buffers and inverters to the net they were put on
-    # Repair reuses some synthesized buffers inside its trees, so these are passed through too.
+
+# Trace a buffer back through buffers and inverters to the net they were put on
+# Repair reuses some synthesized buffers inside its trees, so these are passed through too.
+def root_tracer(cells, driver, inputs):
     root_of = {}
 
     def root(inst):
@@ -189,7 +175,11 @@ def main():
             root_of[name] = found
         return found
 
-    # Classify every added cell
+    return root
+
+
+# Classify every added cell
+def classify(added, root, placed_names):
     origin_of = {}
     detail_of = {}
     for name, master in sorted(added.items()):
@@ -227,6 +217,35 @@ def main():
             origin = "other"
         origin_of[name] = origin
         detail_of[name] = label
+    return origin_of, detail_of
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--placed-def", help="the placement stage's DEF, to tell its repairs from later ones")
+    parser.add_argument("--top", type=int, default=20)
+    args = parser.parse_args()
+
+    print(f"count_added_cells: reading {args.def_file}")
+    outputs, blocks = read_lefs(args.lef)
+    synthesized = {name for name, master in read_netlist(args.netlist).items() if master not in blocks}
+    components, nets = read_def(args.def_file)
+    placed_names = None
+    if args.placed_def:
+        print(f"count_added_cells: reading {args.placed_def}")
+        placed_names = set(read_def(args.placed_def, with_nets=False)[0])
+
+    cells, added = select_cells(components, synthesized, blocks)
+    removed = len([name for name in synthesized if name not in components])
+    print(f"count_added_cells: {len(synthesized)} synthesized cells, {len(cells)} placed without fill and macros, "
+          f"{len(added)} added, {removed} synthesized cells removed")
+
+    driver, inputs, loads = connect(components, nets, outputs)
+    root = root_tracer(cells, driver, inputs)
+    origin_of, detail_of = classify(added, root, placed_names)
 
     # Table of origins with the prefixes under each
     print()
