@@ -184,7 +184,14 @@ vce_eco        5.1         4.3           3.4
 vce_150        6.8         5.7           4.7
 vce_b          8.5         6.7           5.1
 vce_b_eco      8.5         6.7           5.1
+vce_c          6.0         4.5           3.3
 =============  ==========  ============  ==========
+
+The vce_c row is from the layout of round c04. Its first layout with the
+clock gates (round c03) missed by up to 17.9 ps, because the tree builder
+had put the clk_core root buffer 621.5 um from its pin. Revision C's flow,
+like the derivative's, moves each clock's root buffer to within 50 um of
+its pin.
 
 The largest input difference is 5.6 ps (vce_150, slow corner). What remains is
 the model's own error, not the extraction's. Revision B timed flat on the
@@ -558,6 +565,26 @@ Spare clusters             114                    84
 Clock roots                where the tree         within 50 um of the
                            builder put them       clock pins
 =========================  =====================  =====================
+
+Revision C
+----------
+
+Revision C (``vce_c``, :doc:`revision_c`) has revision B's outline, pins,
+clocks, modes, budgets and spare rules, and a copy of the frozen RTL with 59
+more clock gates on idle registers. Build its views with ``make gds-c
+handoff-c`` and read them back with ``make check-handoff-c
+check-port-models-c``; they are written to ``build/vce_c/handoff/``. Its
+port timing differs from revision B's in three ways that matter at the top:
+
+* The est_data and est_tag registers and the BIST port's west-edge
+  registers are behind clock gates, so their clock arrives through one more
+  cell. The models carry it.
+* The SRAMs are clocked 0.8 ns ahead of their banks at the slow corner, not
+  0.5 ns, which moves no port path.
+* The spare flops are behind ten clock gates whose enables are held low by
+  their enable registers. A metal-only change that uses a spare flop must
+  also move that register's D to its tie-high cell, which clocks the whole
+  part of the spare area.
 
 Sign-off status
 ---------------
