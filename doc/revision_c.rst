@@ -34,24 +34,22 @@ table and activity, the final and placed DEF and the Liberty
 (``scripts/power_breakdown.py``). The instance lines add up to sign-off's
 figure to 0.0001 mW.
 
-==============================  ======  =========  ========
-Group                            Cells   Area um2  Power mW
-==============================  ======  =========  ========
-SRAM macros                          8  1,200,819    51.019
-Clock tree, ungated                569      9,774     5.725
-Clock tree feeding spares only      90      1,419     0.623
-Clock tree behind the RTL gates    954     16,487     0.888
-Clock gates and SRAM clock
-buffers                             49      1,454     0.190
-Flops on ungated clocks          1,564     99,429     8.236
-Flops on gated clocks            3,013    191,604     2.848
-Spare flops                        228     14,479     1.185
-Data logic                      15,685    151,453     1.451
-Repair, hold, port buffers,
-scan_en and reset trees          5,511     49,673     0.529
-Spare gates, ties and diodes     2,850     27,303     0.000
-Total                           30,521  1,763,895    72.694
-==============================  ======  =========  ========
+================================  ======  =========  ========
+Group                              Cells   Area um2  Power mW
+================================  ======  =========  ========
+SRAM macros                            8  1,200,819    51.019
+Clock tree, ungated                  569      9,774     5.725
+Clock tree feeding spares only        90      1,419     0.623
+Clock tree behind the RTL gates      954     16,487     0.888
+Clock gates, SRAM clock buffers       49      1,454     0.190
+Flops on ungated clocks            1,564     99,429     8.236
+Flops on gated clocks              3,013    191,604     2.848
+Spare flops                          228     14,479     1.185
+Data logic                        15,685    151,453     1.451
+Added buffers and ties             5,511     49,673     0.529
+Spare gates, ties and diodes       2,850     27,303     0.000
+Total                             30,521  1,763,895    72.694
+================================  ======  =========  ========
 
 Each SRAM line is 6.37 to 6.38 mW. Every bank is accessed in 82.6% of the
 cycles (A_MEN duty), and every access is a read or a write. The SRAM's
@@ -71,16 +69,16 @@ clock draws about 5.2 uW at 120 MHz, of which 5.0 uW is its clock pin, and a
 leaf buffer of the tree about 3.8 uW. The flops that the RTL clocks every
 cycle are:
 
-===============  =====  ========  =======================  ==================
-Unit             Flops  Power mW  Cycles in which Q moves  Clock part idle mW
-===============  =====  ========  =======================  ==================
-u_regs             580     3.003  under 0.1%                            2.943
-u_normalizer       365     1.901  2.9% (mean)                           1.799
-u_sequencer         94     0.511  4.9%                                  0.454
-u_pilot             64     0.488  18.6%                                 0.264
-u_bist              58     0.301  never                                 0.294
-u_bank0 to 7     8 x 42    1.82   5.9% (BIST registers never)           1.61
-===============  =====  ========  =======================  ==================
+===============  ======  ========  ===========================  ==================
+Unit              Flops  Power mW  Cycles in which Q moves      Clock part idle mW
+===============  ======  ========  ===========================  ==================
+u_regs              580     3.003  under 0.1%                                2.943
+u_normalizer        365     1.901  2.9% (mean)                               1.799
+u_sequencer          94     0.511  4.9%                                      0.454
+u_pilot              64     0.488  18.6%                                     0.264
+u_bist               58     0.301  never                                     0.294
+u_bank0 to 7     8 x 42      1.82  5.9% (BIST registers never)                1.61
+===============  ======  ========  ===========================  ==================
 
 Note that the power tool counts a flop's clock pin twice: the Liberty gives
 the pin one power group for each state and another with no condition, and
@@ -90,22 +88,22 @@ stops saves twice what the Liberty's energy alone would suggest.
 Where the area goes
 -------------------
 
-==========================  ======  ========
-Origin (``make added-cells``)  Cells  Area um2
-==========================  ======  ========
-Synthesized flops            4,577   291,033
-Synthesized logic           15,733   152,899
-Spare clusters               3,078    41,782
-Clock trees                  1,613    27,680
-Hold buffers                 1,305    14,154
-Design repair buffers        1,105    10,025
-Tie cells                      991     7,192
-scan_en tree                   695     6,907
-Setup repair                   875     5,955
-Port buffers                   395     3,143
-Core reset trees               145     2,299
-Total                       30,513   563,075
-==========================  ======  ========
+=============================  ======  ========
+Origin (``make added-cells``)   Cells  Area um2
+=============================  ======  ========
+Synthesized flops               4,577   291,033
+Synthesized logic              15,733   152,899
+Spare clusters                  3,078    41,782
+Clock trees                     1,613    27,680
+Hold buffers                    1,305    14,154
+Design repair buffers           1,105    10,025
+Tie cells                         991     7,192
+scan_en tree                      695     6,907
+Setup repair                      875     5,955
+Port buffers                      395     3,143
+Core reset trees                  145     2,299
+Total                          30,513   563,075
+=============================  ======  ========
 
 The 545,000 um2 goal needs 18,075 um2 out. Of the 991 tie cells, 454 drive
 eight RESET_B pins each (the fanout limit) and 521 drive one SRAM pin each
@@ -244,22 +242,21 @@ core reset is asserted, so that registers with an asynchronous reset take
 their reset value in simulation, where a reset that is low from time zero
 gives no edge.
 
-================================================  ====  =====  ============  ============
-Group                                             Bits  Gates  Enable duty   Estimate mW
-================================================  ====  =====  ============  ============
-u_regs line table SEED                             176     16  write only            0.94
-u_regs line table ROW                               80     16  write only            0.40
-u_regs line table RECIP                            256     16  write only            1.39
-u_regs REPORTS and WINDOW                           25      2  write only            0.13
-u_regs bridge response                              33      1  0.0006                0.18
-u_bist west-edge registers                          53      1  0 (BIST idle)         0.29
-u_normalizer egress beat, index, read pointer       80      1  0.097                 0.39
-u_sequencer sweep address, pass word, requests,     57      4  0.02 to 0.22          0.27
-read-out valids
-u_pilot distance and tone                           17      1  0.0015                0.09
-u_ingress report count                              10      1  0.012                 0.04
-Total                                              787     59                        4.1
-================================================  ====  =====  ============  ============
+================================================  ====  =====  ==============  ============
+Group                                             Bits  Gates  Enable duty      Estimate mW
+================================================  ====  =====  ==============  ============
+u_regs line table SEED                             176     16  write only              0.94
+u_regs line table ROW                               80     16  write only              0.40
+u_regs line table RECIP                            256     16  write only              1.39
+u_regs REPORTS and WINDOW                           25      2  write only              0.13
+u_regs bridge response                              33      1  0.0006                  0.18
+u_bist west-edge registers                          53      1  0 (BIST idle)           0.29
+u_normalizer egress beat, index, read pointer       80      1  0.097                   0.39
+u_sequencer addresses, requests and valids          57      4  0.02 to 0.22            0.27
+u_pilot distance and tone                           17      1  0.0015                  0.09
+u_ingress report count                              10      1  0.012                   0.04
+Total                                              787     59                           4.1
+================================================  ====  =====  ==============  ============
 
 The enable duty is inferred from the registers' activity in run c00. The
 patched RTL synthesizes to 20,068 cells and 375,771 um2 (frozen RTL: 21,202
@@ -295,6 +292,104 @@ Measures not taken
   rule wherever one does.
 * A cheaper flop. Every flop of the kit has a reset pin, and no scan flop
   without one exists.
+
+Results
+-------
+
+.. image:: layout_c.png
+   :width: 600
+
+The routed layout of round c04 (``make doc/layout_c.png``, drawn with
+``flow/picture.tcl`` without the supply grid).
+
+Three rounds were run (records of rounds c02, c03 and c04). Round c02 took
+the layout measures on the frozen RTL, met the power goal (68.990 mW) and
+missed the area goal by 6,846 um2 and the reset's scan-shift budget by
+1.277 ns. Round c03 added the RTL gates, the shared ties, the reset trees
+and the recovery's exceptions, and met both goals, but its tied spare
+enables left 50 scan inputs unconstrained and its port models missed by
+17.9 ps. Round c04 drives the spare enables from registers and brings the
+clock roots to their pins, and passes every check.
+
+Each measure's gain, estimated in the plan and measured between rounds
+(sign-off's power check and cell area):
+
+======================================  ===============  =====================
+Measure                                 Estimated        Measured
+======================================  ===============  =====================
+a, d and e together (c02 against        -3.8 mW          -3.70 mW,
+revision B, with c and b)                                -11,229 um2
+a. Spare flops and their branch         -1.9 mW          -1.78 mW (spare flops
+                                                         1.185 to 0.002,
+                                                         branch 0.623 to 0.022)
+d. Clock tree                           -1.9 mW          -1.82 mW (network
+                                                         7.426 to 5.005, less
+                                                         the spare branch)
+f. RTL clock gates (c03 against c02)    -4.1 mW,         -4.67 mW,
+with the shared ties and reset trees    -8,332 um2       -10,095 um2
+b. Shared SRAM ties                     -3,251 um2       -3,266 um2 (1,012 to
+                                                         562 tie cells)
+c. Power recovery (route repair of      -0.1 to -0.2 mW  800 cells resized,
+c04)                                                     715 of them down
+e. SRAM lead 0.8 ns                     -900 um2         hold buffers 1,305
+                                                         to 719 with d
+======================================  ===============  =====================
+
+Against revision B, by group (sign-off's power run of each, ``make
+power-breakdown``):
+
+==============================  =================  =================
+Group                           Revision B (c00)   vce_c (c04)
+==============================  =================  =================
+SRAM macros                     51.019 mW          51.017 mW
+Clock network                   7.426 mW           4.235 mW
+Flops on ungated clocks         8.236 mW           4.219 mW
+Flops on gated clocks           2.848 mW           2.992 mW
+Spare flops                     1.185 mW           0.001 mW
+Data logic                      1.451 mW           1.436 mW
+Repair, hold and port buffers   0.529 mW           0.371 mW
+Total                           72.694 mW          64.272 mW
+==============================  =================  =================
+
+==============================  ======================  ======================
+Cell area by origin             Revision B              vce_c (c04)
+==============================  ======================  ======================
+Synthesized flops and logic     443,932 um2             435,088 um2
+Spare clusters and gates        41,782 um2              42,871 um2
+Clock trees                     27,680 um2 (1,613)      22,528 um2 (1,426)
+Hold buffers                    14,154 um2 (1,305)      6,198 um2 (719)
+Design repair buffers           10,025 um2 (1,105)      9,540 um2 (1,142)
+Tie cells                       7,192 um2 (991)         3,948 um2 (544)
+scan_en tree                    6,907 um2               7,013 um2
+Setup repair                    5,955 um2 (875)         6,261 um2 (910)
+Port buffers                    3,143 um2               3,841 um2
+Core reset trees                2,299 um2               2,544 um2
+Total                           563,075 um2             539,831 um2
+==============================  ======================  ======================
+
+======================================  ===========================  ====
+Target                                  vce_c (c04)                  Met
+======================================  ===========================  ====
+Workload power, at most 70.0 mW         64.272 mW                    yes
+Cell area, at most 545,000 um2          539,831 um2                  yes
+Setup, func, slow                       +0.613 ns                    yes
+Setup, shift, slow                      +4.351 ns                    yes
+Hold, fast and slow                     +0.059, +0.226 ns            yes
+Clock insertion, at most 2.7 ns         2.112 ns slow, 0.952 fast    yes
+Static IR drop, 3% a rail               0.042%                       yes
+Spare rule, 150 um                      farthest spare within        yes
+                                        ``make check-spares``
+Outline and pins                        revision B's                 yes
+======================================  ===========================  ====
+
+The figures are from ``signoff run signoff/vce_c.toml`` on round c04's
+layout and from the project's checks on it. The setup slack is 0.55 ns
+below revision B's because power recovery gives the slack beyond 0.3 ns
+away. The register skew at the slow corner rose from 0.175 to 0.224 ns with
+the 69 new gated branches. Global routing left two tracks over the adjusted
+capacity on two Metal4 gcell edges (revision B: one), which the router
+cleared. The workload energy is 22,586 nJ (revision B: 25,546 nJ in run
+c00).
 
 Hazards
 -------

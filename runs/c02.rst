@@ -3,7 +3,9 @@ c02: revision C, first round on the frozen RTL
 
 Round c02 is the first layout of revision C (revision C's rounds are
 numbered from c02, since c01 names an earlier floorplan run of the base). It
-ran ``make REVISION=C final`` with the frozen RTL (``RTL=`` the files of
+ran from the working tree on commit 1fe7993 (``1fe7993+`` in the run table),
+whose flow changes commit 6755b48 holds, ``make REVISION=C final`` with the
+frozen RTL (``RTL=`` the files of
 ``design.json``) into ``build/vce_c02``, with measures a to e of the plan
 (:doc:`../doc/revision_c`) and the technology LEF's via resistance in every
 stage. The RTL clock gates (measure f) came in round c03. The breakdown of

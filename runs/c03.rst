@@ -1,8 +1,8 @@
 c03: revision C with the RTL clock gates
 ========================================
 
-Round c03 ran ``make REVISION=C gds`` into ``build/vce_c`` on the patched
-RTL (measure f, 59 new gates on 787 register bits), with three fixes from
+Round c03 ran ``make REVISION=C gds`` into ``build/vce_c`` from the working
+tree on commit 1fe7993, on the patched RTL (measure f, 59 new gates on 787 register bits), with three fixes from
 round c02 and the plan's review:
 
 * a planned tree for every reset net of more than 16 RESET_B pins (three

@@ -67,6 +67,23 @@ vce_b_eco,setup_slack_ns,1.16405
 vce_b_eco,synth_cells,21218
 vce_b_eco,timed_endpoints,23074
 vce_b_eco,wire_length_um,2.58564e+06
+vce_c,beat_lane_cycles,32
+vce_c,bench_beat_cycles,16
+vce_c,bench_lanes,2
+vce_c,bench_pass_cycles,8192
+vce_c,cell_area_um2,539831
+vce_c,core_area_um2,3.05554e+06
+vce_c,die_area_um2,3.11694e+06
+vce_c,excepted_endpoints,4894
+vce_c,exceptions,16
+vce_c,hold_slack_ns,0.059374
+vce_c,max_delays_ns,18.333
+vce_c,period_ns,8.333
+vce_c,power_mw,64.2719
+vce_c,setup_slack_ns,0.612594
+vce_c,synth_cells,20068
+vce_c,timed_endpoints,23224
+vce_c,wire_length_um,2.59231e+06
 vce_eco,beat_lane_cycles,32
 vce_eco,bench_beat_cycles,16
 vce_eco,bench_lanes,2
