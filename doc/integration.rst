@@ -589,17 +589,17 @@ port timing differs from revision B's in three ways that matter at the top:
 Sign-off status
 ---------------
 
-All six configurations are signed off. The release run g11 was ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit ebfbbd3. It
-rebuilt the base from the RTL, the ECO on the base that it had just built, the
-150 MHz grade, revision B and the metal-only change on it, and the derivative
-vce_s, and the sign-off command gave SIGNOFF PASS with the release bars on all
-six (30 checks passed for vce, 31 for vce_eco, 30 for vce_150, 30 for vce_b,
-31 for vce_b_eco and 30 for vce_s). Every project check of the six layouts
-passed, and so did every bad input of the checks. The final DEFs of the five
-earlier configurations are byte for byte those of release 1.2, and their
-views were made again from the corrected extraction. ``tb/pending`` (the list
-of open items, kept beside the locked testbench) is empty.
+All seven configurations are signed off. The release run g13 was ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit fe4cf54, whose
+seven layouts were built from the RTL in the same checkout just before it: the
+base, the ECO on the base, the 150 MHz grade, revision B and the metal-only
+change on it, the derivative vce_s and revision C. The sign-off command gave
+SIGNOFF PASS with the release bars on all seven (30 checks passed for vce, 31
+for vce_eco, 30 for vce_150, 30 for vce_b, 31 for vce_b_eco, 30 for vce_s and
+30 for vce_c). Every project check of the seven layouts passed, and so did
+every bad input of the checks. The final DEFs of the six earlier
+configurations are byte for byte those of release 1.3. ``tb/pending`` (the
+list of open items, kept beside the locked testbench) is empty.
 
 These parts are not measured as the chip will see them:
 
@@ -608,8 +608,9 @@ These parts are not measured as the chip will see them:
   and 0.061% on VSS at the workload's activity for the base (70.0 mW), the
   same for the ECO revision (70.1 mW), and 0.060% and 0.155% for the 150 MHz
   grade (87.3 mW). Run g08 read 0.043% for revision B and its change
-  (72.7 mW), and run g11 0.053% on VDD for vce_s (71.8 mW), with its own
-  feed points on its 30 straps a net. Your own straps decide the real
+  (72.7 mW), run g11 0.053% on VDD for vce_s (71.8 mW), with its own
+  feed points on its 30 straps a net, and run g13 0.042% for vce_c
+  (64.3 mW). Your own straps decide the real
   figure.
 - The SRAMs are black boxes to DRC and LVS, and the DRC deck did not check
   density.

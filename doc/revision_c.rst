@@ -383,7 +383,9 @@ Outline and pins                        revision B's                 yes
 ======================================  ===========================  ====
 
 The figures are from ``signoff run signoff/vce_c.toml`` on round c04's
-layout and from the project's checks on it. The setup slack is 0.55 ns
+layout and from the project's checks on it. The record run g12 (29 checks)
+and the release run g13 (30 checks, with the release bars) rebuilt the same
+final DEF from a clean checkout and gave SIGNOFF PASS. The setup slack is 0.55 ns
 below revision B's because power recovery gives the slack beyond 0.3 ns
 away. The register skew at the slow corner rose from 0.175 to 0.224 ns with
 the 69 new gated branches. Global routing left two tracks over the adjusted

@@ -54,3 +54,10 @@ c02n,2026-12-26,1fe7993+,route_repair,0.365,0.00,0.043,0,0,549379,57.28
 c03,2026-12-26,1fe7993+,signoff,0.406,0.00,0.053,2 tracks on 2 edges,0,541751,57.03
 c04,2026-12-26,6755b48,signoff,0.613,0.00,0.059,2 tracks on 2 edges,0,539831,56.97
 g12,2026-12-26,ac75d04,signoff,0.613,0.00,0.059,2 tracks on 2 edges,0,539831,56.97
+g13,2026-12-26,fe4cf54,signoff,1.227,0.00,0.054,0 (tightest 96%),0,515990,56.19
+g13-eco,2026-12-26,fe4cf54,signoff,1.234,0.00,0.056,none reported (incremental global route),0,517187,56.23
+g13-150,2026-12-26,fe4cf54,signoff,0.217,0.00,0.049,1 track on 1 edge,0,515308,56.16
+g13-b,2026-12-26,fe4cf54,signoff,1.165,0.00,0.047,1 congestion marker,0,563075,57.73
+g13-change,2026-12-26,fe4cf54,signoff,1.164,0.00,0.046,incremental,0,563075,57.73
+g13-s,2026-12-26,fe4cf54,signoff,1.183,0.00,0.053,0,0,550024,67.70
+g13-c,2026-12-26,fe4cf54,signoff,0.613,0.00,0.059,2 tracks on 2 edges,0,539831,56.97
