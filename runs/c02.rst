@@ -77,8 +77,13 @@ Figure                         Revision B (g11)   c02                c02n (no ma
 Power, workload                72.694 mW          68.990 mW          not run
 Clock network                  7.426 mW           5.005 mW
 Flops                          12.269 mW          11.059 mW
+Spare flops                    1.185 mW           0.002 mW
+Data logic                     1.451 mW           1.535 mW
+Repair, hold, port buffers     0.529 mW           0.373 mW
+SRAM macros                    51.019 mW          51.018 mW
 Cell area                      563,075 um2        551,846 um2        549,379 um2
 Setup, func, slow              +1.165 ns          +0.247 ns          +0.365 ns (flow)
+Setup, func, fast              +2.948 ns          +2.829 ns          not run
 Setup, shift, slow             +3.940 ns          -1.277 ns          +0.030 ns (reset
                                                                      path, flow)
 Hold, fast / slow              +0.047 / +0.180    +0.057 / +0.225    +0.043 ns fast (flow)
@@ -93,3 +98,22 @@ The area misses the 545,000 um2 goal by 6,846 um2. The margin cost 52
 design repair buffers against c02n, and route repair found one slew
 violation with it. The differences in hold and setup buffers between c02
 and c02n come from two placements, not from the margin alone.
+
+Cell area by origin (um2, ``make added-cells`` classes):
+
+==========================  ============  ============
+Origin                        Revision B           c02
+==========================  ============  ============
+Synthesized flops                291,033       290,854
+Synthesized logic                152,899       158,023
+Spare clusters and gates          41,782        42,236
+Clock trees                       27,680        20,174
+Hold buffers                      14,154         5,882
+Design repair buffers             10,025        13,619
+Tie cells                          7,192         7,207
+scan_en tree                       6,907         6,916
+Setup repair                       5,955         1,183
+Port buffers                       3,143         3,453
+Core reset trees                   2,299         2,299
+Total                            563,075       551,846
+==========================  ============  ============

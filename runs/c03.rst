@@ -58,8 +58,10 @@ Power, workload                72.694 mW          68.990 mW          64.324 mW
 Clock network                  7.426 mW           5.005 mW           4.285 mW
 Flops                          12.269 mW          11.059 mW          7.162 mW
 Data logic                     1.451 mW           1.535 mW           1.448 mW
+Repair, hold, port buffers     0.529 mW           0.373 mW           0.412 mW
 Cell area                      563,075 um2        551,846 um2        541,751 um2
 Setup, func, slow              +1.165 ns          +0.247 ns          +0.406 ns
+Setup, func, fast              +2.948 ns          +2.829 ns          +2.743 ns
 Setup, shift, slow             +3.940 ns          -1.277 ns          +4.227 ns
 Hold, fast / slow              +0.047 / +0.180    +0.057 / +0.225    +0.053 / +0.227
 Hold buffers                   1,305              675                1,056
@@ -74,3 +76,22 @@ The RTL gates cut the flops' power by 3.9 mW, about the 4.1 mW that the
 plan estimated. They also added 59 gates on enable paths that the gate's
 early clock times tightly, which took 977 setup repair cells (c02: 170) and
 more hold buffers on the enables.
+
+Cell area by origin (um2, ``make added-cells`` classes):
+
+==========================  ============  ============  ============
+Origin                        Revision B           c02           c03
+==========================  ============  ============  ============
+Synthesized flops                291,033       290,854       290,848
+Synthesized logic                152,899       158,023       144,145
+Spare clusters and gates          41,782        42,236        42,236
+Clock trees                       27,680        20,174        21,967
+Hold buffers                      14,154         5,882        10,364
+Design repair buffers             10,025        13,619         8,880
+Tie cells                          7,192         7,207         3,934
+scan_en tree                       6,907         6,916         7,004
+Setup repair                       5,955         1,183         6,617
+Port buffers                       3,143         3,453         3,228
+Core reset trees                   2,299         2,299         2,529
+Total                            563,075       551,846       541,751
+==========================  ============  ============  ============

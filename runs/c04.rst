@@ -46,6 +46,7 @@ Data logic                     1.451 mW           1.448 mW           1.436 mW
 Repair, hold, port buffers     0.529 mW           0.412 mW           0.371 mW
 Cell area                      563,075 um2        541,751 um2        539,831 um2
 Setup, func, slow              +1.165 ns          +0.406 ns          +0.613 ns
+Setup, func, fast              +2.948 ns          +2.743 ns          +2.802 ns
 Setup, shift, slow             +3.940 ns          +4.227 ns          +4.351 ns
 Hold, fast / slow              +0.047 / +0.180    +0.053 / +0.227    +0.059 / +0.226
 Hold buffers                   1,305              1,056              719
@@ -55,3 +56,22 @@ clk_core register skew, slow   0.175 ns           0.262 ns           0.224 ns
 Static IR drop                 0.043%             not read           0.042%
 Unconstrained endpoints        0                  50                 0
 =============================  =================  =================  =================
+
+Cell area by origin (um2, ``make added-cells`` classes):
+
+==========================  ============  ============  ============  ============
+Origin                        Revision B           c02           c03           c04
+==========================  ============  ============  ============  ============
+Synthesized flops                291,033       290,854       290,848       290,876
+Synthesized logic                152,899       158,023       144,145       144,212
+Spare clusters and gates          41,782        42,236        42,236        42,871
+Clock trees                       27,680        20,174        21,967        22,528
+Hold buffers                      14,154         5,882        10,364         6,198
+Design repair buffers             10,025        13,619         8,880         9,540
+Tie cells                          7,192         7,207         3,934         3,948
+scan_en tree                       6,907         6,916         7,004         7,013
+Setup repair                       5,955         1,183         6,617         6,261
+Port buffers                       3,143         3,453         3,228         3,841
+Core reset trees                   2,299         2,299         2,529         2,544
+Total                            563,075       551,846       541,751       539,831
+==========================  ============  ============  ============  ============
