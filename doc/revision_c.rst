@@ -393,6 +393,18 @@ capacity on two Metal4 gcell edges (revision B: one), which the router
 cleared. The workload energy is 22,586 nJ (revision B: 25,546 nJ in run
 c00).
 
+Mutants
+~~~~~~~
+
+Sign-off's mutant draw on the patched RTL (release run g13) killed 27 of 30
+and 19 of 20 control mutants. Three survivors are the base's (a bank's
+sram_read term stuck at 1, a constant bit in the pilot's quadrant index, the
+request synchronizer's first stage without reset). The fourth is new: the
+clock of line 9's SEED gate inverted, so that its registers take the write
+on the falling edge. The locked testbench writes the line table from
+AHB-Lite with the data held over the whole cycle, so no run sees the
+difference. It stays listed, since the testbench is locked.
+
 Hazards
 -------
 
