@@ -401,9 +401,10 @@ and 19 of 20 control mutants. Three survivors are the base's (a bank's
 sram_read term stuck at 1, a constant bit in the pilot's quadrant index, the
 request synchronizer's first stage without reset). The fourth is new: the
 clock of line 9's SEED gate inverted, so that its registers take the write
-on the falling edge. The locked testbench writes the line table from
-AHB-Lite with the data held over the whole cycle, so no run sees the
-difference. It stays listed, since the testbench is locked.
+on the falling edge. No run of the locked testbench tells the two apart.
+The register file's write data is held over the whole cycle in which the
+gate opens, which would explain it, but that was not traced. It stays
+listed, since the testbench is locked.
 
 Hazards
 -------
