@@ -400,10 +400,10 @@ diff -ruN a/rtl/vce_sequencer.sv b/rtl/vce_sequencer.sv
  
    input  logic       start,
    output logic [2:0] state,
-@@ -64,6 +65,13 @@
-   logic        issue_sweep;
-   logic        issue_read;
+@@ -66,6 +67,13 @@
    logic        issue_clear;
+   logic        handed;
+   logic        bist_leave;
 +  logic        in_reset;
 +  logic        sweep_clk;
 +  logic        word_clk;
@@ -414,7 +414,7 @@ diff -ruN a/rtl/vce_sequencer.sv b/rtl/vce_sequencer.sv
  
    logic        pass_read;
    logic [2:0]  pass_bank;
-@@ -169,19 +177,37 @@
+@@ -177,19 +185,37 @@
      end
    end
  
@@ -431,7 +431,7 @@ diff -ruN a/rtl/vce_sequencer.sv b/rtl/vce_sequencer.sv
      end else if (issue_sweep) begin
        sweeping <= sweep_addr != 9'd511;
 -      sweep_addr <= sweep_addr + 9'd1;
-     end else if ((state == IDLE && start) || (state == BIST && !bist_request && !bist_active)) begin
+     end else if ((state == IDLE && start) || (state == BIST && bist_leave)) begin
        sweeping <= 1'b1;
      end
    end
@@ -454,7 +454,7 @@ diff -ruN a/rtl/vce_sequencer.sv b/rtl/vce_sequencer.sv
    // Pilot walk and table state
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -200,21 +226,44 @@
+@@ -208,21 +234,44 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        clear_phase <= 1'b0;
@@ -503,7 +503,7 @@ diff -ruN a/rtl/vce_sequencer.sv b/rtl/vce_sequencer.sv
      if (!rst_n) begin
        maint_read <= 8'd0;
        maint_clear <= 8'd0;
-@@ -244,6 +293,18 @@
+@@ -254,6 +303,18 @@
    // Steer the read-out selects behind every pass or BIST read
    assign pass_read = maint_read != 8'd0;
  
@@ -522,7 +522,7 @@ diff -ruN a/rtl/vce_sequencer.sv b/rtl/vce_sequencer.sv
    always_comb begin
      pass_bank = 3'd0;
      for (int bank = 0; bank < 8; bank++) begin
-@@ -253,7 +314,7 @@
+@@ -263,7 +324,7 @@
      end
    end
  

@@ -389,7 +389,7 @@ diff -ruN a/rtl/vce_sequencer.sv b/rtl/vce_sequencer.sv
    logic [3:0]  credit;
    logic        issue_sweep;
    logic        issue_read;
-@@ -154,7 +154,7 @@
+@@ -162,7 +162,7 @@
          end
  
          PASS: begin
@@ -398,16 +398,16 @@ diff -ruN a/rtl/vce_sequencer.sv b/rtl/vce_sequencer.sv
              issuing <= 1'b0;
            end
            if (last_sent) begin
-@@ -187,7 +187,7 @@
+@@ -195,7 +195,7 @@
      if (!rst_n) begin
        sweeping <= 1'b1;
      end else if (issue_sweep) begin
 -      sweeping <= sweep_addr != 9'd511;
 +      sweeping <= sweep_addr != 10'd1023;
-     end else if ((state == IDLE && start) || (state == BIST && !bist_request && !bist_active)) begin
+     end else if ((state == IDLE && start) || (state == BIST && bist_leave)) begin
        sweeping <= 1'b1;
      end
-@@ -202,9 +202,9 @@
+@@ -210,9 +210,9 @@
  
    always_ff @(posedge sweep_clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -419,7 +419,7 @@ diff -ruN a/rtl/vce_sequencer.sv b/rtl/vce_sequencer.sv
      end
    end
  
-@@ -246,9 +246,9 @@
+@@ -254,9 +254,9 @@
  
    always_ff @(posedge word_clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -431,7 +431,7 @@ diff -ruN a/rtl/vce_sequencer.sv b/rtl/vce_sequencer.sv
      end
    end
  
-@@ -267,16 +267,16 @@
+@@ -275,16 +275,16 @@
      if (!rst_n) begin
        maint_read <= 8'd0;
        maint_clear <= 8'd0;

@@ -39,6 +39,7 @@ module vce_ahb (
   } phase_t;
 
   phase_t phase;
+  logic   core_released;
   logic   core_up;
   logic   acknowledge;
   logic   take;
@@ -49,7 +50,16 @@ module vce_ahb (
     .clk       (hclk),
     .rst_n     (rst_core_n),
     .scan_mode (scan_mode),
-    .q         (core_up)
+    .q         (core_released)
+  );
+
+  // Synchronize the reset state's asynchronous fall too, so that every decision below takes one
+  // registered copy. The stages have no reset, so that hresetn alone keeps the core's state.
+  vce_sync u_core_state_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_released),
+    .q     (core_up)
   );
 
   vce_sync u_acknowledge_sync (

@@ -64,6 +64,8 @@ module vce_sequencer (
   logic        issue_sweep;
   logic        issue_read;
   logic        issue_clear;
+  logic        handed;
+  logic        bist_leave;
 
   logic        pass_read;
   logic [2:0]  pass_bank;
@@ -84,6 +86,10 @@ module vce_sequencer (
   assign issue_sweep = (state == CLEAR) && sweeping;
   assign issue_read = (state == PASS) && issuing && !clear_phase && (credit != 4'd0);
   assign issue_clear = (state == PASS) && issuing && clear_phase;
+
+  // Leave BIST for the sweep once the SRAMs are back, even if bist_en has risen again, or once a
+  // request withdrawn before the hand-over has let the banks finish their beat
+  assign bist_leave = !bist_active && (handed || !bist_request && banks_idle);
 
   // States
   always_ff @(posedge clk or negedge rst_n) begin
@@ -129,12 +135,14 @@ module vce_sequencer (
           end
         end
 
+        // The ingress reports a close one edge late, so a first stage of bist_en that arrives
+        // after the closing edge meets the closed period here and must not abort it
         ACCUM: begin
-          if (bist_request) begin
+          if (closed) begin
+            state <= DRAIN;
+          end else if (bist_request) begin
             state <= BIST;
             abort <= 1'b1;
-          end else if (closed) begin
-            state <= DRAIN;
           end
         end
 
@@ -157,7 +165,7 @@ module vce_sequencer (
         end
 
         BIST: begin
-          if (!bist_request && !bist_active) begin
+          if (bist_leave) begin
             state <= CLEAR;
           end
         end
@@ -177,7 +185,7 @@ module vce_sequencer (
     end else if (issue_sweep) begin
       sweeping <= sweep_addr != 9'd511;
       sweep_addr <= sweep_addr + 9'd1;
-    end else if ((state == IDLE && start) || (state == BIST && !bist_request && !bist_active)) begin
+    end else if ((state == IDLE && start) || (state == BIST && bist_leave)) begin
       sweeping <= 1'b1;
     end
   end
@@ -232,12 +240,14 @@ module vce_sequencer (
     end
   end
 
-  // Hand the SRAMs to BIST once the banks are idle
+  // Hand the SRAMs to BIST once the banks are idle, and only once in each visit to BIST
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_grant <= 1'b0;
+      handed <= 1'b0;
     end else begin
-      bist_grant <= (state == BIST) && bist_request && banks_idle;
+      bist_grant <= (state == BIST) && bist_request && banks_idle && !handed;
+      handed <= (state == BIST) && !bist_leave && (handed || bist_active);
     end
   end
 
