@@ -252,7 +252,7 @@ ERROR is returned for:
 - an access with ahb_size other than 3'b010, without a bridge request;
 - a write to a datapath register outside IDLE;
 - any access while the clk_core domain is in reset, as seen through the
-  synchronizer in hclk, without a bridge request;
+  synchronizers in hclk, without a bridge request;
 - an access pending in the bridge when the clk_core domain enters reset.
 
 Colliding requests
@@ -289,23 +289,40 @@ bist_en rises during a sweep     the sweep finishes first. A sweep of a
                                  START is followed by the abort.
 bist_en rises during DRAIN       the period has ended: the pass runs, and no
                                  abort is set.
+bist_en meets the close of a     the first stage of bist_en, registered on or
+period                           before the edge that closes the ingress (by
+                                 count or by END), aborts the period.
+                                 Registered on a later edge, it meets an ended
+                                 period: the pass runs, and no abort is set.
 START and bist_en rise together  START is taken, and the period is aborted
                                  after its sweep.
 bist_en falls                    bist_ready falls in the next cycle; a clear
                                  sweep runs; the estimator is then stopped in
-                                 IDLE until a START.
-rst_core_n during an AHB access  the access ends with ERROR. If the core had
-                                 already done it, the register is reset
-                                 anyway.
+                                 IDLE until a START. The sweep runs even if
+                                 bist_en rises again before it, and the SRAMs
+                                 are handed over again only after it.
+rst_core_n during an AHB access  the access ends with ERROR, unless the core's
+                                 acknowledge reaches the slave ahead of its
+                                 reset state. The access then ends with OKAY,
+                                 and the last cycle of its data phase begins
+                                 on one of the first two hclk edges after
+                                 rst_core_n falls, or on the third when the
+                                 fall meets the first edge's sampling window.
+                                 Either way, a register that the core wrote
+                                 is reset.
 hresetn during an AHB access     the fabric's access is abandoned. A write
                                  whose request the core had already seen is
                                  done exactly once, with the held address and
                                  data; otherwise nothing is written.
 Access in the first hclk cycle   taken normally: the slave is out of reset in
 after hresetn                    that cycle.
-Access in the first hclk cycle   ERROR until the core's released reset has
-after rst_core_n                 passed the synchronizer in hclk (two hclk
-                                 edges), then normal.
+Access after rst_core_n          an address phase on the first four hclk
+                                 edges after the release gets ERROR, one on
+                                 the fifth gets ERROR when the release meets
+                                 the first edge's sampling window, and from
+                                 the sixth edge on every access is taken
+                                 normally. With scan_mode high, read two,
+                                 three and four for four, five and six.
 IRQ_STATUS clear in the cycle    the bit stays set.
 the hardware sets it
 ===============================  ============================================

@@ -222,6 +222,11 @@ An END command written while a report is in progress (a beat without err_last
 has been accepted) takes effect on the edge that accepts that report's
 err_last beat. Written between reports, it closes the ingress at once.
 
+The sequencer learns of the close two edges after the closing edge. A first
+stage of bist_en set on the closing edge or earlier aborts the period, as under
+`BIST hand-over`_. One set on a later edge finds the period closed, and the pass
+runs.
+
 Bank schedule
 ~~~~~~~~~~~~~
 
@@ -345,7 +350,11 @@ repeated eight times across the 64-bit word. A read's word appears on
 bist_dout six clk_core cycles after the edge that samples the request, and
 bist_dout holds it until the next read's word arrives. When bist_en falls,
 bist_ready falls in the next cycle, A_BIST_EN is released, and a clear sweep
-follows before the sequencer returns to IDLE.
+follows before the sequencer returns to IDLE. Once the SRAMs have been handed
+over, the release always ends in that sweep, even if bist_en rises again
+before it, and the second stage is set again only after the sweep. A request
+that is withdrawn before the hand-over leaves BIST once the banks are idle,
+so a beat's updates end before the sweep starts.
 
 Clocks, resets and modes
 ------------------------
@@ -386,10 +395,20 @@ and an access whose request it has not seen is dropped. The held address,
 control, write data and read data of the bridge have no reset, so neither
 reset can change them while the other side uses them.
 
+The slave takes every decision from one registered copy of the core's reset
+state, which passes vce_reset_sync and then a two-stage vce_sync in hclk, so
+that its fall is synchronized as well as its release. The slave therefore
+ends a pending access and drops its bridge request on the third hclk edge
+after rst_core_n falls, or on the fourth when the fall meets the first edge's
+sampling window.
+
 Each reset must stay low for at least four cycles of each of the two clocks,
-80 ns at the nominal rates, with both clocks running. That is long enough for
-the synchronizer of the core's reset state in hclk and for the other side to
-finish its last use of the bridge registers.
+80 ns at the nominal rates, with both clocks running. Four hclk edges cover
+the slave's ERROR and the fall of its request, and the clk_core side's
+request synchronizer stays in reset for two more clk_core edges after the
+release, so it never samples a request from before the reset. Four edges are
+also enough for the other side to finish its last use of the bridge
+registers.
 
 Modes
 ~~~~~
@@ -405,8 +424,9 @@ Every flip-flop is a scan flip-flop. Eight chains run from scan_in[i] to
 scan_out[i]. Chains 0 to 6 hold only clk_core registers and chain 7 only hclk
 registers, so no chain crosses a clock. Clock gates are sg13g2_slgcp_1 behind
 vce_clock_gate, with the test enable driven by scan_en. While scan_mode is
-high, the reset synchronizer's output follows rst_core_n and the SRAMs are
-deselected.
+high, the reset synchronizers' outputs follow rst_core_n and the SRAMs are
+deselected. The slave's copy of the core's reset state follows two hclk edges
+later.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -421,7 +441,8 @@ bridge acknowledge   core to h  two-stage vce_sync
 bridge read data,    core to h  held; qualified by the synchronized
 response                        acknowledge
 interrupt            core to h  two-stage vce_sync
-core reset state     core to h  vce_reset_sync in hclk
+core reset state     core to h  vce_reset_sync, then a two-stage
+                                vce_sync in hclk
 ===================  =========  ======================================
 
 The bridge uses a four-phase handshake. The hclk side raises the request only
@@ -570,9 +591,10 @@ SEED 9.
 Mutant 108 takes the reset off the first stage of the bridge request
 synchronizer in clk_core. It differs from the design only when a clk_core edge
 samples a high request in the last cycle of a core reset. The hclk side drops
-its request at the first hclk edge after rst_core_n falls and raises it again
-no sooner than three hclk edges after the release, while the core's reset ends
-two clk_core edges after it. ``tb/formal/request_sync.sby`` proves that the
+its request on the third hclk edge after rst_core_n falls (the fourth when the
+fall meets the first edge's sampling window) and raises it again no sooner
+than the sixth hclk edge after the release, while the core's reset ends two
+clk_core edges after it. ``tb/formal/request_sync.sby`` proves that the
 synchronized request is the same with and without the first stage's reset in
 every step. The model holds the AHB-Lite slave, both reset synchronizers and
 the request synchronizer, with every AHB-Lite input and the core's

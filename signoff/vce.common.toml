@@ -52,7 +52,7 @@ reason = "level interrupt, a register in clk_core"
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous port, released through a reset synchronizer in clk_core and another in hclk for the core's reset state"
+reason = "asynchronous port. Its fall clears every clk_core register and the hclk reset synchronizer at once, and each of them only goes to its reset value. Its rise is retimed by a reset synchronizer in each clock. The AHB-Lite slave reads the hclk one only through a further two-stage synchronizer, so it sees both edges on hclk edges"
 
 [[crossing]]
 scheme = "other"
@@ -71,7 +71,7 @@ reason = "flip-flops are swapped for scan flip-flops and stitched into eight cha
 [[coverage.exclude]]
 module = "vce_ahb"
 text = ["default: begin"]
-reason = "phase is only ever assigned the five codes of its type and resets to IDLE, so codes 5 to 7 never occur"
+reason = "phase is only ever assigned the five codes of its type and resets to IDLE, and every input of its next state is an hclk register or an AHB-Lite input timed to hclk, so no split sample can load codes 5 to 7"
 
 [[coverage.exclude]]
 module = "vce_sequencer"
