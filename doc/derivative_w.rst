@@ -53,8 +53,9 @@ REPORTS resets to 512, one report for each line and symbol, and so does the
 base. A period of 512 eight-beat reports is 4,096 beats and 65,536 cycles of
 beats. If the collector sends one-beat reports instead, the same period is
 4,096 reports, and REPORTS and COUNT have 13 bits so that this count fits.
-Software must set REPORTS to the number of reports that the collector sends in
-a period, as in the base. A reset value of 4,096 would close a period of
+With REPORTS = 0, COUNT wraps to 0 after 8,191 reports. Software must set
+REPORTS to the number of reports that the collector sends in a period, as in
+the base. A reset value of 4,096 would close a period of
 eight-beat reports only after eight pilot periods, with every estimate eight
 times too large.
 

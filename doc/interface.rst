@@ -157,9 +157,10 @@ BIST port
 The BIST port is synchronous to clk_core. Requests are sampled on every rising
 edge while bist_ready is high. A request with bist_men and bist_wen high
 writes bist_din repeated eight times, under bist_bm repeated eight times, to
-word bist_addr of bank bist_sel. A request with bist_men and bist_ren high
-reads that word, and the word appears on bist_dout six cycles after the edge
-that sampled the request. Requests sampled while bist_ready is low are
+word bist_addr of bank bist_sel. A 1 in bist_bm writes the bits under it, and
+a 0 keeps them. A request with bist_men and bist_ren high reads that word, and
+the word appears on bist_dout six cycles after the edge that sampled the
+request. Requests sampled while bist_ready is low are
 ignored, and so is a request in the cycle in which bist_en falls, since the
 hand-over's quiet cycle follows it. The controller must end its last access at
 least one cycle before it drops bist_en. Outside BIST reads, bist_dout shows
@@ -197,9 +198,15 @@ Address     Name        Kind  Reset     Fields
 
 "RW D" marks the datapath registers. d runs from 0 to 15.
 
-COUNT[9:0] is cleared when ACCUM begins and when BIST aborts a period. After a
-period it keeps that period's count until the next ACCUM, so it still holds
-the old count during the sweep of a START.
+COUNT[9:0] is cleared when ACCUM begins and when BIST aborts a period. It
+counts modulo 1,024, so with REPORTS = 0, which never ends a period by count,
+it wraps to 0 after 1,023 reports. After a period it keeps that period's count
+until the next ACCUM, so it still holds the old count during the sweep of a
+START.
+
+STATUS bit 3 (pilot table valid) is set when the pilot walk of a START ends,
+and cleared when a START is taken and by rst_core_n. Writes of SEED, ROW and
+WINDOW leave it.
 
 Writing 1 to an IRQ_STATUS bit clears it. A bit that is set by the hardware in
 the same cycle as a clearing write stays set. ahb_irq follows
@@ -292,8 +299,9 @@ bist_en rises during DRAIN       the period has ended: the pass runs, and no
 bist_en meets the close of a     the first stage of bist_en, registered on or
 period                           before the edge that closes the ingress (by
                                  count or by END), aborts the period.
-                                 Registered on a later edge, it meets an ended
-                                 period: the pass runs, and no abort is set.
+                                 Registered on a later edge, it meets an
+                                 ended period: the pass runs, and no abort is
+                                 set.
 START and bist_en rise together  START is taken, and the period is aborted
                                  after its sweep.
 bist_en falls                    bist_ready falls in the next cycle; a clear
@@ -301,15 +309,31 @@ bist_en falls                    bist_ready falls in the next cycle; a clear
                                  IDLE until a START. The sweep runs even if
                                  bist_en rises again before it, and the SRAMs
                                  are handed over again only after it.
-rst_core_n during an AHB access  the access ends with ERROR, unless the core's
-                                 acknowledge reaches the slave ahead of its
-                                 reset state. The access then ends with OKAY,
-                                 and the last cycle of its data phase begins
-                                 on one of the first two hclk edges after
-                                 rst_core_n falls, or on the third when the
-                                 fall meets the first edge's sampling window.
-                                 Either way, a register that the core wrote
-                                 is reset.
+bist_en falls before bist_ready  a request that meets IDLE, ACCUM, CLEAR
+                                 after its sweep or the end of a pass ends as
+                                 a BIST session does: a START or an ACCUM
+                                 period is aborted, a clear sweep runs once
+                                 the banks are idle, and the estimator stops
+                                 in IDLE. A request that falls before it
+                                 meets any of these, during a sweep, DRAIN
+                                 or PASS, is dropped, and the block goes on
+                                 as if it had not come.
+Beats offered after an abort     err_ready stays low until the next ACCUM,
+                                 and the beats offered then enter that
+                                 period as they stand. The rest of a report
+                                 that the abort cut is summed there, and its
+                                 err_last beat counts as a report.
+rst_core_n during an AHB access  the access ends with ERROR, unless the
+                                 core's acknowledge reaches the slave ahead
+                                 of its reset state. The access then ends
+                                 with OKAY, and the last cycle of its data
+                                 phase begins on one of the first two hclk
+                                 edges after rst_core_n falls, or on the
+                                 third when the fall meets the first edge's
+                                 sampling window. An access whose last cycle
+                                 has begun (ahb_readyout high) keeps its
+                                 response. In every case, a register that
+                                 the core wrote is reset.
 hresetn during an AHB access     the fabric's access is abandoned. A write
                                  whose request the core had already seen is
                                  done exactly once, with the held address and
@@ -323,6 +347,14 @@ Access after rst_core_n          an address phase on the first four hclk
                                  the sixth edge on every access is taken
                                  normally. With scan_mode high, read two,
                                  three and four for four, five and six.
+START or write as a pass ends    a command or a datapath write can reach the
+                                 core before or after the end of a pass, and
+                                 the order is free. A START is taken only if
+                                 it meets IDLE, and is otherwise ignored with
+                                 OKAY. A datapath write that meets IDLE is
+                                 done with OKAY, and one that meets PASS gets
+                                 ERROR and changes nothing. An END is ignored
+                                 either way.
 IRQ_STATUS clear in the cycle    the bit stays set.
 the hardware sets it
 ===============================  ============================================

@@ -373,6 +373,12 @@ The two clocks are asynchronous. The only crossings are the AHB bridge, the
 interrupt and the core's reset state, each through a vce_sync or
 vce_reset_sync, as listed under `Clock-domain crossings`_.
 
+Outside a reset, hclk may stop between AHB-Lite accesses, after the edge that
+ends one data phase and before the edge that takes the next address phase. The
+estimator runs on, and the next access is taken normally. ahb_irq keeps its
+level while hclk is stopped and follows the interrupt again from the second
+hclk edge after hclk restarts.
+
 Resets
 ~~~~~~
 
