@@ -265,96 +265,116 @@ ERROR is returned for:
 Colliding requests
 ------------------
 
-===============================  ============================================
-Case                             Outcome
-===============================  ============================================
-Datapath register write outside  ERROR; the register keeps its value.
-IDLE
-START outside IDLE, END outside  ignored, OKAY.
-ACCUM
-END between reports              err_ready falls for at least one cycle. A
-                                 beat taken on the edge at which the END
-                                 reaches the ingress still belongs to the
-                                 period, and if it opens a report, the END
-                                 waits for that report's err_last.
-END in the middle of a report    takes effect on the edge that accepts the
-                                 report's err_last beat; no later beat enters
-                                 the period.
-The REPORTS-th report while      the ingress closes on the edge that accepts
-err_valid stays high             the report's err_last beat; err_ready is low
-                                 from the next cycle until the next period.
-One-beat report for the same     both are summed; the second reads the sums
-victim and tones right after     that the first wrote (no forwarding needed,
-another                          see the specification).
-bist_en rises during a beat      the beat's updates finish; the period is
-                                 aborted (count and a pending END cleared,
-                                 IRQ_STATUS.abort set); bist_ready rises once
-                                 the banks are idle.
-bist_en rises during the pass    the pass finishes and every beat is sent;
-                                 bist_ready rises after it.
-bist_en rises during a sweep     the sweep finishes first. A sweep of a
-                                 START is followed by the abort.
-bist_en rises during DRAIN       the period has ended: the pass runs, and no
-                                 abort is set.
-bist_en meets the close of a     the first stage of bist_en, registered on or
-period                           before the edge that closes the ingress (by
-                                 count or by END), aborts the period.
-                                 Registered on a later edge, it meets an
-                                 ended period: the pass runs, and no abort is
-                                 set.
-START and bist_en rise together  START is taken, and the period is aborted
-                                 after its sweep.
-bist_en falls                    bist_ready falls in the next cycle; a clear
-                                 sweep runs; the estimator is then stopped in
-                                 IDLE until a START. The sweep runs even if
-                                 bist_en rises again before it, and the SRAMs
-                                 are handed over again only after it.
-bist_en falls before bist_ready  a request that meets IDLE, ACCUM, CLEAR
-                                 after its sweep or the end of a pass ends as
-                                 a BIST session does: a START or an ACCUM
-                                 period is aborted, a clear sweep runs once
-                                 the banks are idle, and the estimator stops
-                                 in IDLE. A request that falls before it
-                                 meets any of these, during a sweep, DRAIN
-                                 or PASS, is dropped, and the block goes on
-                                 as if it had not come.
-Beats offered after an abort     err_ready stays low until the next ACCUM,
-                                 and the beats offered then enter that
-                                 period as they stand. The rest of a report
-                                 that the abort cut is summed there, and its
-                                 err_last beat counts as a report.
-rst_core_n during an AHB access  the access ends with ERROR, unless the
-                                 core's acknowledge reaches the slave ahead
-                                 of its reset state. The access then ends
-                                 with OKAY, and the last cycle of its data
-                                 phase begins on one of the first two hclk
-                                 edges after rst_core_n falls, or on the
-                                 third when the fall meets the first edge's
-                                 sampling window. An access whose last cycle
-                                 has begun (ahb_readyout high) keeps its
-                                 response. In every case, a register that
-                                 the core wrote is reset.
-hresetn during an AHB access     the fabric's access is abandoned. A write
-                                 whose request the core had already seen is
-                                 done exactly once, with the held address and
-                                 data; otherwise nothing is written.
-Access in the first hclk cycle   taken normally: the slave is out of reset in
-after hresetn                    that cycle.
-Access after rst_core_n          an address phase on the first four hclk
-                                 edges after the release gets ERROR, one on
-                                 the fifth gets ERROR when the release meets
-                                 the first edge's sampling window, and from
-                                 the sixth edge on every access is taken
-                                 normally. With scan_mode high, read two,
-                                 three and four for four, five and six.
-START or write as a pass ends    a command or a datapath write can reach the
-                                 core before or after the end of a pass, and
-                                 the order is free. A START is taken only if
-                                 it meets IDLE, and is otherwise ignored with
-                                 OKAY. A datapath write that meets IDLE is
-                                 done with OKAY, and one that meets PASS gets
-                                 ERROR and changes nothing. An END is ignored
-                                 either way.
-IRQ_STATUS clear in the cycle    the bit stays set.
-the hardware sets it
-===============================  ============================================
++---------------------------------+----------------------------------------------+
+| Case                            | Outcome                                      |
++=================================+==============================================+
+| Datapath register write outside | ERROR; the register keeps its value.         |
+| IDLE                            |                                              |
++---------------------------------+----------------------------------------------+
+| START outside IDLE, END outside | ignored, OKAY.                               |
+| ACCUM                           |                                              |
++---------------------------------+----------------------------------------------+
+| END between reports             | err_ready falls for at least one cycle. A    |
+|                                 | beat taken on the edge at which the END      |
+|                                 | reaches the ingress still belongs to the     |
+|                                 | period, and if it opens a report, the END    |
+|                                 | waits for that report's err_last.            |
++---------------------------------+----------------------------------------------+
+| END in the middle of a report   | takes effect on the edge that accepts the    |
+|                                 | report's err_last beat; no later beat enters |
+|                                 | the period.                                  |
++---------------------------------+----------------------------------------------+
+| The REPORTS-th report while     | the ingress closes on the edge that accepts  |
+| err_valid stays high            | the report's err_last beat; err_ready is low |
+|                                 | from the next cycle until the next period.   |
++---------------------------------+----------------------------------------------+
+| One-beat report for the same    | both are summed; the second reads the sums   |
+| victim and tones right after    | that the first wrote (no forwarding needed,  |
+| another                         | see the specification).                      |
++---------------------------------+----------------------------------------------+
+| bist_en rises during a beat     | the beat's updates finish; the period is     |
+|                                 | aborted (count and a pending END cleared,    |
+|                                 | IRQ_STATUS.abort set); bist_ready rises once |
+|                                 | the banks are idle.                          |
++---------------------------------+----------------------------------------------+
+| bist_en rises during the pass   | the pass finishes and every beat is sent;    |
+|                                 | bist_ready rises after it.                   |
++---------------------------------+----------------------------------------------+
+| bist_en rises during a sweep    | the sweep finishes first. A sweep of a       |
+|                                 | START is followed by the abort.              |
++---------------------------------+----------------------------------------------+
+| bist_en rises during DRAIN      | the period has ended: the pass runs, and no  |
+|                                 | abort is set.                                |
++---------------------------------+----------------------------------------------+
+| bist_en meets the close of a    | the first stage of bist_en, registered on or |
+| period                          | before the edge that closes the ingress (by  |
+|                                 | count or by END), aborts the period.         |
+|                                 | Registered on a later edge, it meets an      |
+|                                 | ended period: the pass runs, and no abort is |
+|                                 | set.                                         |
++---------------------------------+----------------------------------------------+
+| START and bist_en rise together | START is taken, and the period is aborted    |
+|                                 | after its sweep.                             |
++---------------------------------+----------------------------------------------+
+| bist_en falls                   | bist_ready falls in the next cycle; a clear  |
+|                                 | sweep runs; the estimator is then stopped in |
+|                                 | IDLE until a START. The sweep runs even if   |
+|                                 | bist_en rises again before it, and the SRAMs |
+|                                 | are handed over again only after it.         |
++---------------------------------+----------------------------------------------+
+| bist_en falls before bist_ready | a request that meets IDLE, ACCUM, CLEAR      |
+|                                 | after its sweep or the end of a pass ends as |
+|                                 | a BIST session does: a START or an ACCUM     |
+|                                 | period is aborted, a clear sweep runs once   |
+|                                 | the banks are idle, and the estimator stops  |
+|                                 | in IDLE. A request that falls before it      |
+|                                 | meets any of these, during a sweep, DRAIN    |
+|                                 | or PASS, is dropped, and the block goes on   |
+|                                 | as if it had not come.                       |
++---------------------------------+----------------------------------------------+
+| Beats offered after an abort    | err_ready stays low until the next ACCUM,    |
+|                                 | and the beats offered then enter that        |
+|                                 | period as they stand. The rest of a report   |
+|                                 | that the abort cut is summed there, and its  |
+|                                 | err_last beat counts as a report.            |
++---------------------------------+----------------------------------------------+
+| rst_core_n during an AHB access | the access ends with ERROR, unless the       |
+|                                 | core's acknowledge reaches the slave ahead   |
+|                                 | of its reset state. The access then ends     |
+|                                 | with OKAY, and the last cycle of its data    |
+|                                 | phase begins on one of the first two hclk    |
+|                                 | edges after rst_core_n falls, or on the      |
+|                                 | third when the fall meets the first edge's   |
+|                                 | sampling window. An access whose last cycle  |
+|                                 | has begun (ahb_readyout high) keeps its      |
+|                                 | response. In every case, a register that     |
+|                                 | the core wrote is reset.                     |
++---------------------------------+----------------------------------------------+
+| hresetn during an AHB access    | the fabric's access is abandoned. A write    |
+|                                 | whose request the core had already seen is   |
+|                                 | done exactly once, with the held address and |
+|                                 | data; otherwise nothing is written.          |
++---------------------------------+----------------------------------------------+
+| Access in the first hclk cycle  | taken normally: the slave is out of reset in |
+| after hresetn                   | that cycle.                                  |
++---------------------------------+----------------------------------------------+
+| Access after rst_core_n         | an address phase on the first four hclk      |
+|                                 | edges after the release gets ERROR, one on   |
+|                                 | the fifth gets ERROR when the release meets  |
+|                                 | the first edge's sampling window, and from   |
+|                                 | the sixth edge on every access is taken      |
+|                                 | normally. With scan_mode high, read two,     |
+|                                 | three and four for four, five and six.       |
++---------------------------------+----------------------------------------------+
+| START or write as a pass ends   | a command or a datapath write can reach the  |
+|                                 | core before or after the end of a pass, and  |
+|                                 | the order is free. A START is taken only if  |
+|                                 | it meets IDLE, and is otherwise ignored with |
+|                                 | OKAY. A datapath write that meets IDLE is    |
+|                                 | done with OKAY, and one that meets PASS gets |
+|                                 | ERROR and changes nothing. An END is ignored |
+|                                 | either way.                                  |
++---------------------------------+----------------------------------------------+
+| IRQ_STATUS clear in the cycle   | the bit stays set.                           |
+| the hardware sets it            |                                              |
++---------------------------------+----------------------------------------------+

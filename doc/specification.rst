@@ -437,19 +437,19 @@ later.
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-===================  =========  ======================================
-Signal               Direction  Scheme
-===================  =========  ======================================
-bridge request       h to core  two-stage vce_sync
-bridge address,      h to core  held; qualified by the synchronized
-control, write data             request
-bridge acknowledge   core to h  two-stage vce_sync
-bridge read data,    core to h  held; qualified by the synchronized
-response                        acknowledge
-interrupt            core to h  two-stage vce_sync
-core reset state     core to h  vce_reset_sync, then a two-stage
-                                vce_sync in hclk
-===================  =========  ======================================
+===================================  =========  ======================================
+Signal                               Direction  Scheme
+===================================  =========  ======================================
+bridge request                       h to core  two-stage vce_sync
+bridge address, control, write data  h to core  held; qualified by the synchronized
+                                                request
+bridge acknowledge                   core to h  two-stage vce_sync
+bridge read data, response           core to h  held; qualified by the synchronized
+                                                acknowledge
+interrupt                            core to h  two-stage vce_sync
+core reset state                     core to h  vce_reset_sync, then a two-stage
+                                                vce_sync in hclk
+===================================  =========  ======================================
 
 The bridge uses a four-phase handshake. The hclk side raises the request only
 while the synchronized acknowledge is low, and drops it after it has seen the
