@@ -168,6 +168,7 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
 
   // Clocks
   real core_period = 8.333;
+  realtime hclk_rise_time = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -178,6 +179,9 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
     #3.7;
     forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
 
   clocking core_cb @(posedge clk_core);
     default input #1step;
@@ -199,6 +203,7 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
   longint unsigned core_cycle = 0;
   realtime core_edge_time = 0;
   realtime core_edge_period = 8.333;
+  realtime core_release_time = 0;
   int lanes = 2;
   vce_model #(TONES) model;
 
@@ -362,6 +367,13 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
   bit bist_ready_previous = 1'b0;
   int unsigned bist_reads_checked = 0;
 
+  // Edges that register bist_en high or low, and the last edge at which err_ready fell
+  longint unsigned bist_en_high_edge = 0;
+  longint unsigned bist_en_low_edge = 0;
+  longint unsigned err_ready_fall_edge = 0;
+  bit bist_en_sampled = 1'b0;
+  bit err_ready_sampled = 1'b0;
+
   // Accept a beat into the model
   function automatic void take_beat(ingress_beat_t beat);
     if (period_beats > 0) begin
@@ -480,6 +492,16 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
       core_cycle++;
       core_edge_period = $realtime - core_edge_time;
       core_edge_time = $realtime;
+
+      // Note the edges at which bist_en and err_ready change
+      if (core_cb.bist_en === 1'b1 && !bist_en_sampled)
+        bist_en_high_edge = core_cycle;
+      if (core_cb.bist_en === 1'b0 && bist_en_sampled)
+        bist_en_low_edge = core_cycle;
+      if (core_cb.err_ready === 1'b0 && err_ready_sampled)
+        err_ready_fall_edge = core_cycle - 1;
+      bist_en_sampled = core_cb.bist_en === 1'b1;
+      err_ready_sampled = core_cb.err_ready === 1'b1;
       if (checks_armed) begin
         bit accepted;
         accepted = core_cb.err_valid && core_cb.err_ready;
@@ -835,6 +857,7 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
       #(length - 0.5);
       rst_core_n_drive = 1'b1;
       apply_ports();
+      core_release_time = $realtime;
     endtask
 
     // Hold hresetn for the minimum and release it at a falling edge of hclk
@@ -1524,22 +1547,56 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
       issue_start();
     endtask
 
-    // Access in the first hclk cycle after rst_core_n: ERROR, then OKAY once the synchronizer passed the release
-    static task automatic first_access_after_core_reset(string label);
+    // Give the time of a rising edge of hclk, counted from the last release of rst_core_n
+    static function automatic realtime hclk_edge_after_release(int edge_number);
+      realtime since = hclk_rise_time - core_release_time;
+      realtime first = since - HCLK_PERIOD * $floor(since / HCLK_PERIOD);
+      if (first < 0.01 || first > HCLK_PERIOD - 0.01)
+        fatal($sformatf("the release of rst_core_n at %0t meets a rising edge of hclk", core_release_time));
+      return core_release_time + first + (edge_number - 1) * HCLK_PERIOD;
+    endfunction
+
+    // Read REPORTS with its address phase on the given hclk edge after the release of rst_core_n, or on
+    // the first later edge that the bench can still reach, and check the response for that edge.
+    // Edges 1 to 4 must get ERROR and edges from 6 on OKAY, and edge 5 may get either. With scan_mode
+    // high the same holds for edges 1 and 2, 4 on, and 3.
+    static task automatic access_after_core_release(string label, int edge_number, output bit taken);
+      int last_error = scan_mode_drive ? 2 : 4;
       bit [31:0] value;
       ahb_result_t result;
-      int attempts = 0;
+      realtime target;
+
+      // Drive the address phase at once, or at the falling edge before the target edge
+      while (hclk_edge_after_release(edge_number) < $realtime + 0.5)
+        edge_number++;
+      target = hclk_edge_after_release(edge_number);
+      while ($realtime < target - HCLK_PERIOD / 2.0 - 0.01)
+        @(negedge hclk);
       ahb_access(1'b0, REPORTS, '0, value, result, 3'b010, 1'b1);
-      if (result != RESP_ERROR)
-        fail($sformatf("%s: access in the first hclk cycle after rst_core_n ended %s, expected ERROR", label,
-                       result_name(result)));
-      while (result != RESP_OKAY) begin
-        if (++attempts > 3)
-          fatal($sformatf("%s: still ERROR %0d accesses after rst_core_n", label, attempts));
-        ahb_access(1'b0, REPORTS, '0, value, result);
-      end
-      if (value !== register_reset[REPORTS])
-        fail($sformatf("%s: REPORTS reads %08h after rst_core_n", label, value));
+      if (ahb_address_time < target - 0.01 || ahb_address_time > target + 0.01)
+        fatal($sformatf("%s: the address phase meant for hclk edge %0d after the release of rst_core_n came %0.1f ns late",
+                        label, edge_number, ahb_address_time - target));
+
+      taken = result == RESP_OKAY;
+      if (edge_number <= last_error && result != RESP_ERROR)
+        fail($sformatf("%s: access on hclk edge %0d after the release of rst_core_n ended %s, expected ERROR", label,
+                       edge_number, result_name(result)));
+      if (edge_number > last_error + 1 && result != RESP_OKAY)
+        fail($sformatf("%s: access on hclk edge %0d after the release of rst_core_n ended %s, expected OKAY", label,
+                       edge_number, result_name(result)));
+      if (result == RESP_OKAY && value !== register_reset[REPORTS])
+        fail($sformatf("%s: REPORTS reads %08h on hclk edge %0d after rst_core_n", label, value, edge_number));
+      note($sformatf("%s: access on hclk edge %0d after the release of rst_core_n: %s", label, edge_number,
+                     result_name(result)));
+    endtask
+
+    // Access on an edge after rst_core_n, by default the first, then once more on an edge that must take it
+    static task automatic first_access_after_core_reset(string label, int edge_number = 1);
+      int last_error = scan_mode_drive ? 2 : 4;
+      bit taken;
+      access_after_core_release(label, edge_number, taken);
+      if (!taken)
+        access_after_core_release(label, edge_number + 3 > last_error + 2 ? edge_number + 3 : last_error + 2, taken);
     endtask
 
     static task automatic wait_pass_beats(int unsigned beats);
@@ -1639,7 +1696,7 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
     endtask
 
     // Test: each reset at every step of a bridge transfer
-    static task automatic sweep_point(bit core_side, bit write, real offset);
+    static task automatic sweep_point(bit core_side, bit write, real offset, int access_edge, output int okay_edge);
       bit [11:0] address = SEED + 4 * random_below(LINES);
       bit [31:0] old_value = shadow[address];
       bit [31:0] new_value = (old_value ^ (32'h1 + random_below(32'h7FE))) & register_mask[address];
@@ -1648,6 +1705,7 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
       realtime reset_time;
       string label = $sformatf("%s %0.1f ns into a %s", core_side ? "rst_core_n" : "hresetn", offset,
                                  write ? "write" : "read");
+      okay_edge = 0;
 
       @(negedge hclk);
       fork
@@ -1662,15 +1720,22 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
         end
       join
 
-      // Judge the interrupted transfer, then access in the first hclk cycle after the reset
+      // Judge the interrupted transfer, then access on the given hclk edge after the reset
       if (core_side) begin
         if (result == RESP_ABANDONED)
           fail($sformatf("%s: the transfer was abandoned", label));
-        if (result == RESP_OKAY && ahb_complete_time > reset_time + 2.0 * HCLK_PERIOD + 1.0)
-          fail($sformatf("%s: OKAY %0.1f ns after the reset", label, ahb_complete_time - reset_time));
+
+        // An OKAY must begin its last data-phase cycle on one of the first three hclk edges after the fall.
+        // One that began it before the fall had its response on the bus already.
+        if (result == RESP_OKAY && ahb_complete_time - HCLK_PERIOD > reset_time) begin
+          okay_edge = int'($floor((ahb_complete_time - HCLK_PERIOD - reset_time) / HCLK_PERIOD)) + 1;
+          if (okay_edge > 3)
+            fail($sformatf("%s: OKAY whose last data-phase cycle begins on hclk edge %0d after the reset, expected ERROR",
+                           label, okay_edge));
+        end
         if (result == RESP_OKAY && !write && value !== old_value)
           fail($sformatf("%s: %s reads %08h, expected %08h", label, register_name(address), value, old_value));
-        first_access_after_core_reset(label);
+        first_access_after_core_reset(label, access_edge);
         if (write)
           compare_registers(label, 1'b0);
         else
@@ -1714,16 +1779,24 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
       note($sformatf("a write takes %0.1f ns from its address phase to its end, resets step by 7.3 ns across it",
                      transfer_length));
 
+      // Step the first access after each rst_core_n through the edges after its release
       for (int side = 0; side < 2; side++)
         for (int write = 1; write >= 0; write--) begin
           int points = 0;
+          int okays [4] = '{0, 0, 0, 0};
           write_random_config(512);
           for (real offset = -4.9; offset < transfer_length + 12.0; offset += 7.3) begin
-            sweep_point(side == 1, write == 1, offset);
+            int okay_edge;
+            sweep_point(side == 1, write == 1, offset, 1 + points % 6, okay_edge);
+            if (okay_edge >= 1 && okay_edge <= 3)
+              okays[okay_edge]++;
             points++;
           end
           note($sformatf("%s during a %s: %0d points", side == 1 ? "rst_core_n" : "hresetn", write == 1 ? "write" : "read",
                          points));
+          if (side == 1)
+            note($sformatf("rst_core_n during a %s: OKAY with the last data-phase cycle on hclk edge 1, 2 and 3 after the fall: %0d, %0d and %0d",
+                           write == 1 ? "write" : "read", okays[1], okays[2], okays[3]));
         end
     endtask
 
@@ -1837,6 +1910,100 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
       bist_exit("after the scan mode reads");
     endtask
 
+    // Withdraw bist_en before bist_ready while a beat's updates run. Its first stage is set on the third to
+    // fifth edges after the beat was taken, so the period is aborted, and the sweep must wait for the beat.
+    static task automatic bist_withdrawn_during_beat();
+      string label = "bist_en withdrawn during a beat";
+      longint unsigned accept_edge;
+
+      note("bist_en registered on the third to fifth edges after a beat was taken, then withdrawn before bist_ready");
+      ingress_gap_percent = 0;
+      write_register(REPORTS, 0);
+      prepare_period();
+      issue_start();
+      wait_state(STATE_ACCUM, 4 * SWEEP_CYCLES, label);
+      bist_ready_allowed = '1;
+      pass_owed = 1'b0;
+      count_cleared = 1'b1;
+      ingress_queue.push_back(make_beat(0, 0, random_below(32), 0, 1'b1, repeated_sample(100, -100)));
+      wait (period_beats > 0);
+      accept_edge = last_accept_cycle;
+      wait (core_cycle >= accept_edge + 2);
+      raise_bist_en();
+      wait (core_cycle >= accept_edge + 5);
+      @(negedge clk_core);
+      bist_en_drive = 1'b0;
+      apply_ports();
+      repeat (2) @(posedge clk_core);
+      if (bist_en_high_edge != accept_edge + 3 || bist_en_low_edge != accept_edge + 6)
+        fatal($sformatf("%s: bist_en was registered high on edge %0d and low on edge %0d, the beat taken on edge %0d",
+                        label, bist_en_high_edge, bist_en_low_edge, accept_edge));
+
+      // The abort, then a sweep once the banks are idle
+      wait_state(STATE_IDLE, 4 * SWEEP_CYCLES, label);
+      expect_register(IRQ_STATUS, 32'h2, label);
+      expect_count(0, label);
+      write_register(IRQ_STATUS, 32'h2);
+
+      // Enter BIST and read the beat's words, which the sweep must have cleared
+      bist_ready_allowed = 0;
+      raise_bist_en();
+      wait_bist_ready(400, label);
+      clear_bist_memory();
+      for (int bank = 0; bank < bank_count; bank++)
+        for (int address = 0; address < 8; address++)
+          bist_request(1'b0, 1'b1, bank, address, 8'(random_word()), 8'(random_word()));
+      bist_idle();
+      repeat (10) @(posedge clk_core);
+      note($sformatf("%s: words 0 to 7 of every bank read back after the sweep", label));
+      bist_exit(label);
+    endtask
+
+    // Drop bist_en for a few cycles after a BIST session. The SRAMs must come back only after a full sweep.
+    static task automatic bist_short_release(int low_cycles);
+      string plural = low_cycles == 1 ? "" : "s";
+      string label = $sformatf("bist_en low for %0d cycle%s", low_cycles, plural);
+      longint unsigned low_edge;
+
+      note($sformatf("%s after writing word 77 of every bank", label));
+      bist_ready_allowed = 0;
+      raise_bist_en();
+      wait_bist_ready(2 * SWEEP_CYCLES + 400, label);
+      for (int bank = 0; bank < bank_count; bank++)
+        bist_request(1'b1, 1'b0, bank, 77, 8'hA5, 8'hFF);
+      bist_idle();
+      repeat (4) @(posedge clk_core);
+
+      // Lower bist_en for low_cycles edges
+      @(negedge clk_core);
+      bist_en_drive = 1'b0;
+      apply_ports();
+      low_edge = core_cycle + 1;
+      bist_ready_allowed = low_edge + SWEEP_CYCLES;
+      repeat (low_cycles) @(posedge clk_core);
+      @(negedge clk_core);
+      bist_en_drive = 1'b1;
+      apply_ports();
+      repeat (2) @(posedge clk_core);
+      if (bist_en_low_edge != low_edge || bist_en_high_edge != low_edge + low_cycles)
+        fatal($sformatf("%s: bist_en was registered low on edge %0d and high again on edge %0d", label,
+                        bist_en_low_edge, bist_en_high_edge));
+
+      // The sweep writes zero to every word before the SRAMs are handed over again
+      wait_bist_ready(SWEEP_CYCLES + 400, label);
+      if (core_cycle < low_edge + SWEEP_CYCLES)
+        fail($sformatf("%s: bist_ready back %0d cycles after bist_en fell, before a sweep of %0d cycles", label,
+                       core_cycle - low_edge, SWEEP_CYCLES));
+      else
+        note($sformatf("%s: bist_ready back %0d cycles after bist_en fell", label, core_cycle - low_edge));
+      clear_bist_memory();
+      for (int bank = 0; bank < bank_count; bank++)
+        bist_request(1'b0, 1'b1, bank, 77, 8'(random_word()), 8'(random_word()));
+      bist_idle();
+      repeat (10) @(posedge clk_core);
+      bist_exit(label);
+    endtask
+
     static task automatic test_bist();
       longint unsigned release_cycle;
 
@@ -1947,6 +2114,11 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
       bist_exit("entry in DRAIN");
       write_register(IRQ_STATUS, 32'h1);
       bist_scan_mode_reads();
+
+      // A request withdrawn during a beat, and short drops of bist_en after a session
+      bist_withdrawn_during_beat();
+      for (int low_cycles = 1; low_cycles <= 3; low_cycles++)
+        bist_short_release(low_cycles);
 
       // Exit into traffic
       note("a period after BIST");
@@ -2065,11 +2237,15 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
 
     static task automatic raise_bist_en();
       @(negedge clk_core);
+      raise_bist_en_now();
+    endtask
+
+    static function automatic void raise_bist_en_now();
       bist_en_drive = 1'b1;
       apply_ports();
       bist_rise_cycle = core_cycle + 1;
       bist_abort_armed = 1'b1;
-    endtask
+    endfunction
 
     // Change scan_mode only while no BIST request is on its way to the SRAMs
     static task automatic set_scan_mode(bit value);
@@ -2102,6 +2278,90 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
       timed_access(write, address, wdata, offset, ACTION_BIST, '0, rdata, result);
       wait_bist_ready(400, label);
       bist_exit(label);
+    endtask
+
+    // Raise bist_en so that its first stage is set on the edge that closes a period, or on the edge after it.
+    // The count closes the period on the edge that takes its second one-beat report, and END on the edge at
+    // which err_ready falls, which a timed write of END meets at end_offset.
+    static task automatic bist_meets_close(bit by_end, bit later, int end_offset);
+      string timing = later ? "one edge after" : "on";
+      string cause = by_end ? "END" : "count";
+      string label = {"bist_en registered ", timing, " the edge that closes a period by ", cause};
+      longint unsigned close_edge;
+      bit [31:0] value;
+      ahb_result_t result;
+      bit aborted;
+
+      note(label);
+      ingress_gap_percent = 0;
+      egress_stall_percent = 0;
+      write_register(REPORTS, by_end ? 0 : 2);
+      prepare_period();
+      queue_report(random_below(LINES), random_below(32), random_below(8), 1, 128);
+      issue_start();
+      while (reports_seen < 1)
+        @(posedge clk_core);
+
+      // Wait until err_ready is high again with no beat offered
+      do begin
+        @(posedge clk_core);
+        #1.0;
+      end while (err_ready !== 1'b1);
+      repeat (4) @(posedge clk_core);
+      #1.0;
+      if (by_end && !later)
+        bist_ready_allowed = 0;
+      else
+        bist_ready_allowed = '1;
+
+      if (by_end) begin
+        timed_access(1'b1, CMD, 32'h2, later ? end_offset + 1 : end_offset, ACTION_BIST, '0, value, result);
+        end_requested = 1'b1;
+        ingress_closed = 1'b1;
+        close_edge = err_ready_fall_edge;
+      end
+      else begin
+        // Offer the second report now, so that the next edge takes it
+        queue_report(random_below(LINES), random_below(32), random_below(8), 1, 128);
+        if (!later)
+          raise_bist_en_now();
+        @(posedge clk_core);
+        #1.0;
+        if (later)
+          raise_bist_en_now();
+        close_edge = last_accept_cycle;
+        if (!later)
+          bist_ready_allowed = close_edge + 16 * (3 - lanes) + 2;
+      end
+      repeat (2) @(posedge clk_core);
+      if (reports_seen != (by_end ? 1 : 2) || bist_en_high_edge != close_edge + later)
+        fatal($sformatf("%s: bist_en was registered on edge %0d and the period closed on edge %0d after %0d reports",
+                        label, bist_en_high_edge, close_edge, reports_seen));
+
+      // A later edge finds the period ended, so its pass must run and IRQ_STATUS.abort stay clear
+      aborted = !later;
+      if (later) begin
+        read_register(IRQ_STATUS, value);
+        if (value[1]) begin
+          fail($sformatf("%s: the period was aborted (IRQ_STATUS %08h), expected its pass", label, value));
+          aborted = 1'b1;
+          bist_ready_allowed = 0;
+        end
+      end
+      if (aborted) begin
+        pass_owed = 1'b0;
+        count_cleared = 1'b1;
+      end
+      else begin
+        wait_pass(passes_done + 1, 20000, label);
+        note($sformatf("%s: the pass ran, then bist_ready rose", label));
+      end
+      wait_bist_ready(400, label);
+      expect_register(IRQ_STATUS, later ? 32'h1 : 32'h2, label);
+      expect_count(aborted ? 0 : reports_seen, label);
+      expect_status(STATE_BIST, 1'b1, label);
+      bist_exit(label);
+      write_register(IRQ_STATUS, 32'h3);
     endtask
 
     static task automatic test_collisions();
@@ -2315,15 +2575,20 @@ module vce_tb #(parameter int TONES = `VCE_TONES);
       queued_period();
       finish_period("waiting reports");
 
+      // bist_en on the edge that closes a period and on the next
+      bist_meets_close(1'b0, 1'b0, 0);
+      bist_meets_close(1'b0, 1'b1, 0);
+      bist_meets_close(1'b1, 1'b0, last_taken);
+      bist_meets_close(1'b1, 1'b1, last_taken);
+
       // rst_core_n in scan mode
-      note("rst_core_n with scan_mode high: the slave takes an access in the first hclk cycle after it");
+      note("rst_core_n with scan_mode high: ERROR on the first two hclk edges after it, taken from the fourth");
       set_scan_mode(1'b1);
-      @(negedge hclk);
-      pulse_core_reset();
-      ahb_access(1'b0, REPORTS, '0, value, result, 3'b010, 1'b1);
-      if (result != RESP_OKAY || value !== register_reset[REPORTS])
-        fail($sformatf("access in the first hclk cycle after rst_core_n in scan mode: %s, REPORTS %08h",
-                       result_name(result), value));
+      for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+        @(negedge hclk);
+        pulse_core_reset();
+        first_access_after_core_reset("rst_core_n in scan mode", edge_number);
+      end
       set_scan_mode(1'b0);
       wait_state(STATE_IDLE, 4 * SWEEP_CYCLES, "after rst_core_n in scan mode");
       compare_registers("after rst_core_n in scan mode", 1'b1);
