@@ -410,11 +410,11 @@ sampling window.
 
 Each reset must stay low for at least four cycles of each of the two clocks,
 80 ns at the nominal rates, with both clocks running. Four hclk edges cover
-the slave's ERROR and the fall of its request, and the clk_core side's
-request synchronizer stays in reset for two more clk_core edges after the
-release, so it never samples a request from before the reset. Four edges are
-also enough for the other side to finish its last use of the bridge
-registers.
+the slave's decision to answer ERROR and the fall of its request, and the
+clk_core side's request synchronizer stays in reset for two more clk_core
+edges after the release, so it never samples a request from before the
+reset. Four edges are also enough for the other side to finish its last use
+of the bridge registers.
 
 Modes
 ~~~~~
@@ -559,11 +559,19 @@ ahb                    every register, transfer kind and size, datapath
                        writes outside IDLE, the value that a write returns
                        and the interrupt
 resets, traffic        each reset alone in ACCUM and in the pass, and both
-resets, bridge         each reset at every step of a bridge transfer
-bist                   BIST entry in every state, reads in scan mode and exit
-                       into traffic
+resets, bridge         each reset at every step of a bridge transfer, an
+                       OKAY during rst_core_n only within three hclk edges,
+                       and the first access after the release on each of
+                       hclk edges 1 to 6
+bist                   BIST entry in every state, reads in scan mode, exit
+                       into traffic, bist_en withdrawn during a beat's
+                       updates, and bist_en low for one to three cycles
+                       after a session
 period_end             the count and END closing a period
-collisions             the colliding requests of :doc:`interface`
+collisions             the colliding requests of :doc:`interface`, among
+                       them bist_en on and after the closing edge, by count
+                       and by END, and the first access after rst_core_n
+                       in scan mode on hclk edges 1 to 4
 =====================  =====================================================
 
 Surviving mutants
