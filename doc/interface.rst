@@ -251,8 +251,9 @@ the bridge carries it into clk_core and back, which takes about 3 hclk and 3
 clk_core cycles. An OKAY read returns the register in ahb_rdata in the last
 cycle of the data phase, and an OKAY write returns there the register's value
 from before the write. An ERROR response takes two cycles, with ahb_resp high
-in both and ahb_readyout low in the first. IDLE and BUSY transfers get a
-zero-wait OKAY. ahb_readyout is high during hresetn.
+in both and ahb_readyout low in the first. In the functional mode
+ahb_readyout is low for at most nine hclk cycles in a row. IDLE and BUSY
+transfers get a zero-wait OKAY. ahb_readyout is high during hresetn.
 
 ERROR is returned for:
 

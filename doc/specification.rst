@@ -413,7 +413,8 @@ Each reset must stay low for at least four cycles of each of the two clocks,
 the slave's decision to answer ERROR and the fall of its request, and the
 clk_core side's request synchronizer stays in reset for two more clk_core
 edges after the release, so it never samples a request from before the
-reset. Four edges are also enough for the other side to finish its last use
+reset. With scan_mode high that synchronizer is released with rst_core_n
+itself, and the request has still fallen by then. Four edges are also enough for the other side to finish its last use
 of the bridge registers.
 
 Modes
@@ -574,14 +575,89 @@ collisions             the colliding requests of :doc:`interface`, among
                        in scan mode on hclk edges 1 to 4
 =====================  =====================================================
 
+Core reset proof
+~~~~~~~~~~~~~~~~
+
+When rst_core_n falls within the sampling window of an hclk edge, each flop
+that reads the core's reset state can resolve it on its own. A simulation
+gives every register the same value, so the slave's handling of this case is
+proved instead, in ``tb/formal/core_reset_split.sby``. The harness is mapped
+to single-bit gates and flip-flops without enables, and
+``scripts/split_samples.py`` then finds by structure the bits that change
+asynchronously to hclk: the outputs of registers on another clock and of hclk
+registers that rst_core_n clears, and rst_core_n itself. Every hclk flop whose
+input depends on one of them gets its own copy of that logic, in which each
+such bit is replaced by a choice, free in every step, between the bit and its
+value one step earlier. At an edge each flop therefore takes the value that
+it would have with or without a change in the step before, independently of
+the others. Nothing in the script names the slave's registers, so it applies
+to any version of the slave.
+
+The harness holds the slave, both reset synchronizers, the clk_core request
+synchronizer and a model of the core's side of the handshake. The model
+performs an access when its synchronized request rises, acknowledges it with
+a free error flag, drops the acknowledge after the request falls and is
+cleared by the core reset. The clocks and rst_core_n follow the proof under
+`Surviving mutants`_, in the functional mode and with scan_mode high, and
+hresetn too stays low for at least four rising edges of each clock. Every
+AHB-Lite input is free in every step. ahb_ready needs no constraint, because
+the slave takes an address phase only while its own ahb_readyout is high.
+
+==============================================  ========================
+Property                                        Bad input that breaks it
+==============================================  ========================
+bridge_request only while ahb_readyout is low   release 1.5's slave
+bridge_request low when rst_core_n is released  a core reset of three
+                                                hclk edges
+no access performed after an ERROR to it        an hclk reset of one step
+ahb_readyout low for at most nine hclk cycles   none
+==============================================  ========================
+
+The documents give the bridge's latency only as about three cycles of each
+clock, so the bound was derived from the worst case: one cycle in DATA, two in
+HOLD while the slave still sees the acknowledge of the access before, five in
+WAIT when rst_core_n falls just before the acknowledge reaches the slave, and
+the first cycle of ERROR. With READY_CYCLES set to eight, abc pdr finds that
+case at step 487 (about 4 minutes). The bound is proved in the functional
+mode only. With the clocks of shift mode clk_core can be slower than hclk,
+and an access then waits longer.
+
+``make core-reset-split-proof`` runs four tasks side by side, one thread each,
+and takes about 3 minutes. The times below are from two runs on a shared
+machine.
+
+=====  =====================================================  ============
+Task   Work                                                   Time
+=====  =====================================================  ============
+func   first three properties, functional mode, abc pdr       72 to 106 s
+ready  the bound, functional mode, abc pdr                    77 to 102 s
+shift  first three properties, scan_mode high, abc pdr        164 to 174 s
+reach  an access waiting for the core when rst_core_n falls,  101 to 103 s
+       smtbmc (step 209)
+=====  =====================================================  ============
+
+``make core-reset-split-proof-bad`` passes only if each bad input in the first
+table gives a counterexample (14 s in all). Release 1.5's slave is made from a
+copy of the present one by ``tests/cases/core_reset_split_bad/unsynchronized_fall.patch``,
+which takes out the synchronizer of the fall.
+
+On release 1.5's slave, rst_core_n falls one step before the hclk edge that
+ends an access's DATA cycle. bridge_request and bit 2 of phase take the old
+reset state and bits 0 and 1 the new one, so phase goes to IDLE with the
+request raised, and ahb_readyout rises on the next edge while the request
+stays high for good. The short hclk reset lets the acknowledge and error flag
+of an access that hresetn abandoned reach the slave during the next access's
+WAIT. That access then ends with ERROR although the core performs it, so the
+minimum length of hresetn matters as much as that of rst_core_n.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Sign-off's mutant draw of release 1.4 left four survivors: mutants 14, 21 and
 108 of the base, which revision C's draw numbers 16, 22 and 105, and revision
 C's own mutant 8. Two checks in the runs above now kill 14 and 8, a proof
-shows 108 equal to the design under the specified clocks and resets, and 21
-is caught only by a four-state simulator.
+shows 108 equal to the design in the functional mode under the specified
+clocks and resets, and 21 is caught only by a four-state simulator.
 
 Mutant 14 sets bank 2's A_REN in every access that is not part of a beat, so
 each clear becomes a write with read-through, and the SRAM's output register
@@ -607,13 +683,13 @@ synchronizer in clk_core. It differs from the design only when a clk_core edge
 samples a high request in the last cycle of a core reset. The hclk side drops
 its request on the third hclk edge after rst_core_n falls (the fourth when the
 fall meets the first edge's sampling window) and raises it again no sooner
-than the sixth hclk edge after the release, while the core's reset ends two
-clk_core edges after it. ``tb/formal/request_sync.sby`` proves that the
-synchronized request is the same with and without the first stage's reset in
-every step. The model holds the AHB-Lite slave, both reset synchronizers and
-the request synchronizer, with every AHB-Lite input and the core's
-acknowledge, read data, error and interrupt free in every step. Its
-assumptions are these:
+than the sixth hclk edge after the release. In the functional mode the core's
+reset ends two clk_core edges after the release, well before that.
+``tb/formal/request_sync.sby`` proves that the synchronized request is the
+same with and without the first stage's reset in every step. The model holds
+the AHB-Lite slave, both reset synchronizers and the request synchronizer,
+with every AHB-Lite input and the core's acknowledge, read data, error and
+interrupt free in every step. Its assumptions are these:
 
 - A step is 0.833 ns. clk_core's half period is 5 steps, and each half period
   of hclk is free from 11 to 13 steps, so hclk's cycle lies between 18.3 and
@@ -622,17 +698,29 @@ assumptions are these:
 - Both resets are low at power-up. rst_core_n stays low for at least four
   rising edges of each clock, the minimum under `Resets`_. hresetn is free.
 
-``make request-sync-proof`` proves the property by abc pdr in both modes (in
-under 15 s each) and reaches a transfer into the core and a request that a clk_core
-edge samples during a core reset (2.5 minutes). ``make request-sync-proof-bad``
-shows what the assumptions carry: a core reset with no hclk edge in it, and an
-hclk twice as fast as clk_core, each give a counterexample. The equivalence
-tool counts clock ticks but has no clock periods or reset lengths, so on the
-whole block it reports the difference after a core reset of one cycle with
-both clocks ticking together. Mutant 108 is therefore equal to the design under
-the specified clocks and resets, but not for every input. Revision C's patch
-leaves the slave and the synchronizers as they are, so the proof holds for its
-mutant 105 as well.
+``make request-sync-proof`` proves the property by abc pdr in the functional
+mode (8 s) and reaches a transfer into the core and a request that a clk_core
+edge samples during a core reset (steps 225 and 215, about 3.5 minutes).
+
+With scan_mode high the mutant is not equal to the design. The request
+synchronizer's reset then follows rst_core_n, so the core's reset ends at the
+release, and a request that the slave still holds in the last clk_core cycle
+of the reset reaches the mutant's second stage on the first edge after it.
+Since the slave drops its request only on the third or fourth hclk edge after
+rst_core_n falls, four edges of reset leave no clk_core edge after the drop in
+the worst case. ``make request-sync-proof-bad``
+gives a counterexample in shift mode, and two more for what the functional
+assumptions carry: a core reset with no hclk edge in it, and an hclk 2.5 to 5
+times as fast as clk_core (half periods of one or two steps). All three take
+under 5 s.
+
+The equivalence tool counts clock ticks but has no clock periods or reset
+lengths, so on the whole block it reports the difference after a core reset of
+one cycle with both clocks ticking together. Mutant 108 is therefore equal to
+the design under the specified clocks and resets in the functional mode, but
+not for every input and not with scan_mode high, where a bench case could
+kill it. Revision C's patch leaves the slave and the synchronizers as they
+are, so the proof holds for its mutant 105 as well.
 
 Mutant 21 inverts the sign bit of the 6-bit index that selects bank 3's
 first-lane quadrant bits in the pilot table. The index then lies below the

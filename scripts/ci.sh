@@ -30,6 +30,10 @@ step function signoff run signoff/vce.toml --only lock,design,bench,coverage,mut
 step request-sync-proof make request-sync-proof
 step request-sync-proof-bad-input make request-sync-proof-bad
 
+# The slave with each hclk register sampling the core's falling reset state on its own, and its bad inputs
+step core-reset-split-proof make core-reset-split-proof
+step core-reset-split-proof-bad-input make core-reset-split-proof-bad
+
 # The ECO revision's configuration against the same locked limits
 step eco-lock signoff run signoff/vce_eco.toml --only lock,design --out build/ci/so_eco_lock
 

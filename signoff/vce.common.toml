@@ -71,7 +71,7 @@ reason = "flip-flops are swapped for scan flip-flops and stitched into eight cha
 [[coverage.exclude]]
 module = "vce_ahb"
 text = ["default: begin"]
-reason = "phase is only ever assigned the five codes of its type and resets to IDLE, and every input of its next state is an hclk register or an AHB-Lite input timed to hclk, so no split sample can load codes 5 to 7"
+reason = "phase is only ever assigned the five codes of its type and resets to IDLE, and every input of its next state is an hclk register, an AHB-Lite input timed to hclk or the core's error flag, which is held while the synchronized acknowledge is high, so no split sample can load codes 5 to 7"
 
 [[coverage.exclude]]
 module = "vce_sequencer"
