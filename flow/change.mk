@@ -165,6 +165,20 @@ scan-shift-change four-state-change: %-change: $(CHANGE_FINAL)/$(DESIGN).odb
 check-tm2-change: $(CHANGE_FINAL)/$(DESIGN).gds
 	$(PYTHON) scripts/check_tm2.py $<
 
+# Nets that sign-off's LVS extraction joins, because their Via1 cuts at the pins of u_regs._3563_
+# stand 0.22 um apart and the extractor reads two cuts at that spacing as one contact. The check
+# traces each net through the layout's own shapes and fails if they share one.
+CHANGE_SEPARATE_NETS := u_regs._1559_ u_regs._1564_
+
+.PHONY: check-change-separation check-change-separation-bad
+
+check-change-separation: $(CHANGE_FINAL)/$(DESIGN).gds
+	$(PYTHON) scripts/check_net_separation.py $< $(CHANGE_FINAL)/$(DESIGN).def $(CHANGE_SEPARATE_NETS)
+
+check-change-separation-bad: $(CHANGE_FINAL)/$(DESIGN).gds
+	@tests/cases/net_separation_bad/run.sh $< $(CHANGE_FINAL)/$(DESIGN).def $(CHANGE_BUILD)/check_separation_bad \
+	    $(CHANGE_SEPARATE_NETS)
+
 # Worst setup path at the slow corner and hold path at the fast corner of the change's own
 # registers: the spare flop that holds qmap and the sixteen changed quadrant registers
 .PHONY: change-paths
