@@ -116,7 +116,7 @@ if {[info exists spare_cluster]} {
 # Bring each clock's root buffer to its pin
 # The hand-off model sees a clock port's net as one pin capacitance, so the wire from the pin to a
 # root buffer that the tree builder put hundreds of microns inside is left out of every arc of
-# that clock (20 ps at the slow corner for 500 um). Only a layout that sets the reach does this.
+# that clock (20 ps at the slow corner for 500 um).
 if {[info exists clock_root_reach]} {
   set reach [expr {round($clock_root_reach * $dbu)}]
   foreach clock {clk_core hclk} {

@@ -21,6 +21,3 @@ set bist_pin_pitch 0.84
 # Wire estimates and route repair on the vias as sign-off extracts them
 set estimate_via_resistance lef
 set repair_via_resistance lef
-
-# Clock root buffers within 50 um of their pins, for the hand-off models' clock arcs
-set clock_root_reach 50

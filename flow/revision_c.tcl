@@ -36,6 +36,3 @@ set sram_tie_span 90.0
 # A 24-pin reset net across the banks was left to repair in round c02, which strung 35
 # buffers along it and missed the reset's 10 ns budget in scan shift.
 set reset_tree_least_pins 16
-
-# Clock root buffers within 50 um of their pins, for the hand-off models' clock arcs
-set clock_root_reach 50

@@ -54,6 +54,9 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 50
+
+# Clock root buffers within 50 um of their pins, for the hand-off models' clock arcs
+set clock_root_reach 50
 set clock_max_skew 0.15
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_lead 0.5

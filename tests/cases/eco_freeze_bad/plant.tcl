@@ -51,7 +51,8 @@ lassign [$flop getLocation] x y
 $flop setLocation [expr {$x + $site_width}] $y
 puts "plant: [$flop getName] moved one site east"
 
-# Resize the clock buffer to the next larger drive of its family
+# Resize the clock buffer to the next larger drive of its family, or to the next smaller one when
+# it has the largest
 set old [[$buffer getMaster] getName]
 set family [regsub {_[0-9]+$} $old ""]
 set sizes {}
@@ -63,8 +64,11 @@ foreach cell [get_lib_cells ${family}_*] {
 set sizes [lsort -real -index 1 $sizes]
 set position [lsearch -index 0 $sizes $old]
 set new [lindex $sizes [expr {$position + 1}] 0]
-if {$new eq "" || ![$buffer swapMaster [$db findMaster $new]]} {
-  error "plant: no larger cell for [$buffer getName] ($old)"
+if {$new eq ""} {
+  set new [lindex $sizes [expr {$position - 1}] 0]
+}
+if {$position < 0 || $new eq "" || ![$buffer swapMaster [$db findMaster $new]]} {
+  error "plant: no other size for [$buffer getName] ($old)"
 }
 puts "plant: [$buffer getName] resized from $old to $new"
 
