@@ -43,9 +43,9 @@ sources.VDD = [
     ["TopMetal1", 1049.10, 1247.40], ["TopMetal1", 1049.10, 1398.60], ["TopMetal1", 1124.70, 37.80], ["TopMetal1", 1124.70, 189.00],
     ["TopMetal1", 1124.70, 340.20], ["TopMetal1", 1124.70, 491.40], ["TopMetal1", 1124.70, 642.60], ["TopMetal1", 1124.70, 793.80],
     ["TopMetal1", 1124.70, 945.00], ["TopMetal1", 1124.70, 1096.20], ["TopMetal1", 1124.70, 1247.40], ["TopMetal1", 1124.70, 1398.60],
-    ["TopMetal1", 1143.87, 37.80], ["TopMetal1", 1143.87, 189.00], ["TopMetal1", 1143.87, 340.20], ["TopMetal1", 1143.87, 491.40],
-    ["TopMetal1", 1143.87, 642.60], ["TopMetal1", 1143.87, 793.80], ["TopMetal1", 1143.87, 945.00], ["TopMetal1", 1143.87, 1096.20],
-    ["TopMetal1", 1143.87, 1247.40], ["TopMetal1", 1143.87, 1398.60], ["TopMetal1", 1200.30, 37.80], ["TopMetal1", 1200.30, 189.00],
+    ["TopMetal1", 1143.15, 37.80], ["TopMetal1", 1143.15, 189.00], ["TopMetal1", 1143.15, 340.20], ["TopMetal1", 1143.15, 491.40],
+    ["TopMetal1", 1143.15, 642.60], ["TopMetal1", 1143.15, 793.80], ["TopMetal1", 1143.15, 945.00], ["TopMetal1", 1143.15, 1096.20],
+    ["TopMetal1", 1143.15, 1247.40], ["TopMetal1", 1143.15, 1398.60], ["TopMetal1", 1200.30, 37.80], ["TopMetal1", 1200.30, 189.00],
     ["TopMetal1", 1200.30, 340.20], ["TopMetal1", 1200.30, 491.40], ["TopMetal1", 1200.30, 642.60], ["TopMetal1", 1200.30, 793.80],
     ["TopMetal1", 1200.30, 945.00], ["TopMetal1", 1200.30, 1096.20], ["TopMetal1", 1200.30, 1247.40], ["TopMetal1", 1200.30, 1398.60],
     ["TopMetal1", 1275.90, 37.80], ["TopMetal1", 1275.90, 189.00], ["TopMetal1", 1275.90, 340.20], ["TopMetal1", 1275.90, 491.40],
@@ -75,57 +75,54 @@ sources.VDD = [
     ["TopMetal1", 1880.70, 945.00], ["TopMetal1", 1880.70, 1096.20], ["TopMetal1", 1880.70, 1247.40], ["TopMetal1", 1880.70, 1398.60],
     ["TopMetal1", 1956.30, 37.80], ["TopMetal1", 1956.30, 189.00], ["TopMetal1", 1956.30, 340.20], ["TopMetal1", 1956.30, 491.40],
     ["TopMetal1", 1956.30, 642.60], ["TopMetal1", 1956.30, 793.80], ["TopMetal1", 1956.30, 945.00], ["TopMetal1", 1956.30, 1096.20],
-    ["TopMetal1", 1956.30, 1247.40], ["TopMetal1", 1956.30, 1398.60], ["TopMetal1", 1975.20, 37.80], ["TopMetal1", 1975.20, 189.00],
-    ["TopMetal1", 1975.20, 340.20], ["TopMetal1", 1975.20, 491.40], ["TopMetal1", 1975.20, 642.60], ["TopMetal1", 1975.20, 793.80],
-    ["TopMetal1", 1975.20, 945.00], ["TopMetal1", 1975.20, 1096.20], ["TopMetal1", 1975.20, 1247.40], ["TopMetal1", 1975.20, 1398.60],
-    ["TopMetal1", 2031.90, 37.80], ["TopMetal1", 2031.90, 189.00], ["TopMetal1", 2031.90, 340.20], ["TopMetal1", 2031.90, 491.40],
-    ["TopMetal1", 2031.90, 642.60], ["TopMetal1", 2031.90, 793.80], ["TopMetal1", 2031.90, 945.00], ["TopMetal1", 2031.90, 1096.20],
-    ["TopMetal1", 2031.90, 1247.40], ["TopMetal1", 2031.90, 1398.60], ["TopMetal1", 2107.50, 37.80], ["TopMetal1", 2107.50, 189.00],
-    ["TopMetal1", 2107.50, 340.20], ["TopMetal1", 2107.50, 491.40], ["TopMetal1", 2107.50, 642.60], ["TopMetal1", 2107.50, 793.80],
-    ["TopMetal1", 2107.50, 945.00], ["TopMetal1", 2107.50, 1096.20], ["TopMetal1", 2107.50, 1247.40], ["TopMetal1", 2107.50, 1398.60],
-    ["TopMetal1", 2163.85, 37.80], ["TopMetal1", 2163.85, 189.00], ["TopMetal1", 2163.85, 340.20], ["TopMetal1", 2163.85, 491.40],
-    ["TopMetal1", 2163.85, 642.60], ["TopMetal1", 2163.85, 793.80], ["TopMetal1", 2163.85, 945.00], ["TopMetal1", 2163.85, 1096.20],
-    ["TopMetal1", 2163.85, 1247.40], ["TopMetal1", 2163.85, 1398.60], ["TopMetal1", 2183.10, 37.80], ["TopMetal1", 2183.10, 189.00],
-    ["TopMetal1", 2183.10, 340.20], ["TopMetal1", 2183.10, 491.40], ["TopMetal1", 2183.10, 642.60], ["TopMetal1", 2183.10, 793.80],
-    ["TopMetal1", 2183.10, 945.00], ["TopMetal1", 2183.10, 1096.20], ["TopMetal1", 2183.10, 1247.40], ["TopMetal1", 2183.10, 1398.60],
-    ["TopMetal1", 2258.70, 37.80], ["TopMetal1", 2258.70, 189.00], ["TopMetal1", 2258.70, 340.20], ["TopMetal1", 2258.70, 491.40],
-    ["TopMetal1", 2258.70, 642.60], ["TopMetal1", 2258.70, 793.80], ["TopMetal1", 2258.70, 945.00], ["TopMetal1", 2258.70, 1096.20],
-    ["TopMetal1", 2258.70, 1247.40], ["TopMetal1", 2258.70, 1398.60], ["TopMetal1", 2334.30, 37.80], ["TopMetal1", 2334.30, 189.00],
-    ["TopMetal1", 2334.30, 340.20], ["TopMetal1", 2334.30, 491.40], ["TopMetal1", 2334.30, 642.60], ["TopMetal1", 2334.30, 793.80],
-    ["TopMetal1", 2334.30, 945.00], ["TopMetal1", 2334.30, 1096.20], ["TopMetal1", 2334.30, 1247.40], ["TopMetal1", 2334.30, 1398.60],
-    ["TopMetal1", 2409.90, 37.80], ["TopMetal1", 2409.90, 189.00], ["TopMetal1", 2409.90, 340.20], ["TopMetal1", 2409.90, 491.40],
-    ["TopMetal1", 2409.90, 642.60], ["TopMetal1", 2409.90, 793.80], ["TopMetal1", 2409.90, 945.00], ["TopMetal1", 2409.90, 1096.20],
-    ["TopMetal1", 2409.90, 1247.40], ["TopMetal1", 2409.90, 1398.60], ["TopMetal1", 2485.50, 37.80], ["TopMetal1", 2485.50, 189.00],
-    ["TopMetal1", 2485.50, 340.20], ["TopMetal1", 2485.50, 491.40], ["TopMetal1", 2485.50, 642.60], ["TopMetal1", 2485.50, 793.80],
-    ["TopMetal1", 2485.50, 945.00], ["TopMetal1", 2485.50, 1096.20], ["TopMetal1", 2485.50, 1247.40], ["TopMetal1", 2485.50, 1398.60],
-    ["TopMetal1", 2561.10, 37.80], ["TopMetal1", 2561.10, 189.00], ["TopMetal1", 2561.10, 340.20], ["TopMetal1", 2561.10, 491.40],
-    ["TopMetal1", 2561.10, 642.60], ["TopMetal1", 2561.10, 793.80], ["TopMetal1", 2561.10, 945.00], ["TopMetal1", 2561.10, 1096.20],
-    ["TopMetal1", 2561.10, 1247.40], ["TopMetal1", 2561.10, 1398.60], ["TopMetal1", 2636.70, 37.80], ["TopMetal1", 2636.70, 189.00],
-    ["TopMetal1", 2636.70, 340.20], ["TopMetal1", 2636.70, 491.40], ["TopMetal1", 2636.70, 642.60], ["TopMetal1", 2636.70, 793.80],
-    ["TopMetal1", 2636.70, 945.00], ["TopMetal1", 2636.70, 1096.20], ["TopMetal1", 2636.70, 1247.40], ["TopMetal1", 2636.70, 1398.60],
-    ["TopMetal1", 2712.30, 37.80], ["TopMetal1", 2712.30, 189.00], ["TopMetal1", 2712.30, 340.20], ["TopMetal1", 2712.30, 491.40],
-    ["TopMetal1", 2712.30, 642.60], ["TopMetal1", 2712.30, 793.80], ["TopMetal1", 2712.30, 945.00], ["TopMetal1", 2712.30, 1096.20],
-    ["TopMetal1", 2712.30, 1247.40], ["TopMetal1", 2712.30, 1398.60], ["TopMetal1", 2787.90, 37.80], ["TopMetal1", 2787.90, 189.00],
-    ["TopMetal1", 2787.90, 340.20], ["TopMetal1", 2787.90, 491.40], ["TopMetal1", 2787.90, 642.60], ["TopMetal1", 2787.90, 793.80],
-    ["TopMetal1", 2787.90, 945.00], ["TopMetal1", 2787.90, 1096.20], ["TopMetal1", 2787.90, 1247.40], ["TopMetal1", 2787.90, 1398.60],
-    ["TopMetal1", 2863.50, 37.80], ["TopMetal1", 2863.50, 189.00], ["TopMetal1", 2863.50, 340.20], ["TopMetal1", 2863.50, 491.40],
-    ["TopMetal1", 2863.50, 642.60], ["TopMetal1", 2863.50, 793.80], ["TopMetal1", 2863.50, 945.00], ["TopMetal1", 2863.50, 1096.20],
-    ["TopMetal1", 2863.50, 1247.40], ["TopMetal1", 2863.50, 1398.60], ["TopMetal1", 2939.10, 37.80], ["TopMetal1", 2939.10, 189.00],
-    ["TopMetal1", 2939.10, 340.20], ["TopMetal1", 2939.10, 491.40], ["TopMetal1", 2939.10, 642.60], ["TopMetal1", 2939.10, 793.80],
-    ["TopMetal1", 2939.10, 945.00], ["TopMetal1", 2939.10, 1096.20], ["TopMetal1", 2939.10, 1247.40], ["TopMetal1", 2939.10, 1398.60],
-    ["TopMetal1", 2991.65, 37.80], ["TopMetal1", 2991.65, 189.00], ["TopMetal1", 2991.65, 340.20], ["TopMetal1", 2991.65, 491.40],
-    ["TopMetal1", 2991.65, 642.60], ["TopMetal1", 2991.65, 793.80], ["TopMetal1", 2991.65, 945.00], ["TopMetal1", 2991.65, 1096.20],
-    ["TopMetal1", 2991.65, 1247.40], ["TopMetal1", 2991.65, 1398.60], ["TopMetal1", 3014.70, 37.80], ["TopMetal1", 3014.70, 189.00],
-    ["TopMetal1", 3014.70, 340.20], ["TopMetal1", 3014.70, 491.40], ["TopMetal1", 3014.70, 642.60], ["TopMetal1", 3014.70, 793.80],
-    ["TopMetal1", 3014.70, 945.00], ["TopMetal1", 3014.70, 1096.20], ["TopMetal1", 3014.70, 1247.40], ["TopMetal1", 3014.70, 1398.60],
-    ["TopMetal1", 3090.30, 37.80], ["TopMetal1", 3090.30, 189.00], ["TopMetal1", 3090.30, 340.20], ["TopMetal1", 3090.30, 491.40],
-    ["TopMetal1", 3090.30, 642.60], ["TopMetal1", 3090.30, 793.80], ["TopMetal1", 3090.30, 945.00], ["TopMetal1", 3090.30, 1096.20],
-    ["TopMetal1", 3090.30, 1247.40], ["TopMetal1", 3090.30, 1398.60], ["TopMetal1", 3165.90, 37.80], ["TopMetal1", 3165.90, 189.00],
-    ["TopMetal1", 3165.90, 340.20], ["TopMetal1", 3165.90, 491.40], ["TopMetal1", 3165.90, 642.60], ["TopMetal1", 3165.90, 793.80],
-    ["TopMetal1", 3165.90, 945.00], ["TopMetal1", 3165.90, 1096.20], ["TopMetal1", 3165.90, 1247.40], ["TopMetal1", 3165.90, 1398.60],
-    ["TopMetal1", 3241.50, 37.80], ["TopMetal1", 3241.50, 189.00], ["TopMetal1", 3241.50, 340.20], ["TopMetal1", 3241.50, 491.40],
-    ["TopMetal1", 3241.50, 642.60], ["TopMetal1", 3241.50, 793.80], ["TopMetal1", 3241.50, 945.00], ["TopMetal1", 3241.50, 1096.20],
-    ["TopMetal1", 3241.50, 1247.40], ["TopMetal1", 3241.50, 1398.60],
+    ["TopMetal1", 1956.30, 1247.40], ["TopMetal1", 1956.30, 1398.60], ["TopMetal1", 2031.90, 37.80], ["TopMetal1", 2031.90, 189.00],
+    ["TopMetal1", 2031.90, 340.20], ["TopMetal1", 2031.90, 491.40], ["TopMetal1", 2031.90, 642.60], ["TopMetal1", 2031.90, 793.80],
+    ["TopMetal1", 2031.90, 945.00], ["TopMetal1", 2031.90, 1096.20], ["TopMetal1", 2031.90, 1247.40], ["TopMetal1", 2031.90, 1398.60],
+    ["TopMetal1", 2107.50, 37.80], ["TopMetal1", 2107.50, 189.00], ["TopMetal1", 2107.50, 340.20], ["TopMetal1", 2107.50, 491.40],
+    ["TopMetal1", 2107.50, 642.60], ["TopMetal1", 2107.50, 793.80], ["TopMetal1", 2107.50, 945.00], ["TopMetal1", 2107.50, 1096.20],
+    ["TopMetal1", 2107.50, 1247.40], ["TopMetal1", 2107.50, 1398.60], ["TopMetal1", 2161.69, 37.80], ["TopMetal1", 2161.69, 189.00],
+    ["TopMetal1", 2161.69, 340.20], ["TopMetal1", 2161.69, 491.40], ["TopMetal1", 2161.69, 642.60], ["TopMetal1", 2161.69, 793.80],
+    ["TopMetal1", 2161.69, 945.00], ["TopMetal1", 2161.69, 1096.20], ["TopMetal1", 2161.69, 1247.40], ["TopMetal1", 2161.69, 1398.60],
+    ["TopMetal1", 2183.10, 37.80], ["TopMetal1", 2183.10, 189.00], ["TopMetal1", 2183.10, 340.20], ["TopMetal1", 2183.10, 491.40],
+    ["TopMetal1", 2183.10, 642.60], ["TopMetal1", 2183.10, 793.80], ["TopMetal1", 2183.10, 945.00], ["TopMetal1", 2183.10, 1096.20],
+    ["TopMetal1", 2183.10, 1247.40], ["TopMetal1", 2183.10, 1398.60], ["TopMetal1", 2258.70, 37.80], ["TopMetal1", 2258.70, 189.00],
+    ["TopMetal1", 2258.70, 340.20], ["TopMetal1", 2258.70, 491.40], ["TopMetal1", 2258.70, 642.60], ["TopMetal1", 2258.70, 793.80],
+    ["TopMetal1", 2258.70, 945.00], ["TopMetal1", 2258.70, 1096.20], ["TopMetal1", 2258.70, 1247.40], ["TopMetal1", 2258.70, 1398.60],
+    ["TopMetal1", 2334.30, 37.80], ["TopMetal1", 2334.30, 189.00], ["TopMetal1", 2334.30, 340.20], ["TopMetal1", 2334.30, 491.40],
+    ["TopMetal1", 2334.30, 642.60], ["TopMetal1", 2334.30, 793.80], ["TopMetal1", 2334.30, 945.00], ["TopMetal1", 2334.30, 1096.20],
+    ["TopMetal1", 2334.30, 1247.40], ["TopMetal1", 2334.30, 1398.60], ["TopMetal1", 2409.90, 37.80], ["TopMetal1", 2409.90, 189.00],
+    ["TopMetal1", 2409.90, 340.20], ["TopMetal1", 2409.90, 491.40], ["TopMetal1", 2409.90, 642.60], ["TopMetal1", 2409.90, 793.80],
+    ["TopMetal1", 2409.90, 945.00], ["TopMetal1", 2409.90, 1096.20], ["TopMetal1", 2409.90, 1247.40], ["TopMetal1", 2409.90, 1398.60],
+    ["TopMetal1", 2485.50, 37.80], ["TopMetal1", 2485.50, 189.00], ["TopMetal1", 2485.50, 340.20], ["TopMetal1", 2485.50, 491.40],
+    ["TopMetal1", 2485.50, 642.60], ["TopMetal1", 2485.50, 793.80], ["TopMetal1", 2485.50, 945.00], ["TopMetal1", 2485.50, 1096.20],
+    ["TopMetal1", 2485.50, 1247.40], ["TopMetal1", 2485.50, 1398.60], ["TopMetal1", 2561.10, 37.80], ["TopMetal1", 2561.10, 189.00],
+    ["TopMetal1", 2561.10, 340.20], ["TopMetal1", 2561.10, 491.40], ["TopMetal1", 2561.10, 642.60], ["TopMetal1", 2561.10, 793.80],
+    ["TopMetal1", 2561.10, 945.00], ["TopMetal1", 2561.10, 1096.20], ["TopMetal1", 2561.10, 1247.40], ["TopMetal1", 2561.10, 1398.60],
+    ["TopMetal1", 2636.70, 37.80], ["TopMetal1", 2636.70, 189.00], ["TopMetal1", 2636.70, 340.20], ["TopMetal1", 2636.70, 491.40],
+    ["TopMetal1", 2636.70, 642.60], ["TopMetal1", 2636.70, 793.80], ["TopMetal1", 2636.70, 945.00], ["TopMetal1", 2636.70, 1096.20],
+    ["TopMetal1", 2636.70, 1247.40], ["TopMetal1", 2636.70, 1398.60], ["TopMetal1", 2712.30, 37.80], ["TopMetal1", 2712.30, 189.00],
+    ["TopMetal1", 2712.30, 340.20], ["TopMetal1", 2712.30, 491.40], ["TopMetal1", 2712.30, 642.60], ["TopMetal1", 2712.30, 793.80],
+    ["TopMetal1", 2712.30, 945.00], ["TopMetal1", 2712.30, 1096.20], ["TopMetal1", 2712.30, 1247.40], ["TopMetal1", 2712.30, 1398.60],
+    ["TopMetal1", 2787.90, 37.80], ["TopMetal1", 2787.90, 189.00], ["TopMetal1", 2787.90, 340.20], ["TopMetal1", 2787.90, 491.40],
+    ["TopMetal1", 2787.90, 642.60], ["TopMetal1", 2787.90, 793.80], ["TopMetal1", 2787.90, 945.00], ["TopMetal1", 2787.90, 1096.20],
+    ["TopMetal1", 2787.90, 1247.40], ["TopMetal1", 2787.90, 1398.60], ["TopMetal1", 2863.50, 37.80], ["TopMetal1", 2863.50, 189.00],
+    ["TopMetal1", 2863.50, 340.20], ["TopMetal1", 2863.50, 491.40], ["TopMetal1", 2863.50, 642.60], ["TopMetal1", 2863.50, 793.80],
+    ["TopMetal1", 2863.50, 945.00], ["TopMetal1", 2863.50, 1096.20], ["TopMetal1", 2863.50, 1247.40], ["TopMetal1", 2863.50, 1398.60],
+    ["TopMetal1", 2939.10, 37.80], ["TopMetal1", 2939.10, 189.00], ["TopMetal1", 2939.10, 340.20], ["TopMetal1", 2939.10, 491.40],
+    ["TopMetal1", 2939.10, 642.60], ["TopMetal1", 2939.10, 793.80], ["TopMetal1", 2939.10, 945.00], ["TopMetal1", 2939.10, 1096.20],
+    ["TopMetal1", 2939.10, 1247.40], ["TopMetal1", 2939.10, 1398.60], ["TopMetal1", 2963.36, 37.80], ["TopMetal1", 2963.36, 189.00],
+    ["TopMetal1", 2963.36, 340.20], ["TopMetal1", 2963.36, 491.40], ["TopMetal1", 2963.36, 642.60], ["TopMetal1", 2963.36, 793.80],
+    ["TopMetal1", 2963.36, 945.00], ["TopMetal1", 2963.36, 1096.20], ["TopMetal1", 2963.36, 1247.40], ["TopMetal1", 2963.36, 1398.60],
+    ["TopMetal1", 3014.70, 37.80], ["TopMetal1", 3014.70, 189.00], ["TopMetal1", 3014.70, 340.20], ["TopMetal1", 3014.70, 491.40],
+    ["TopMetal1", 3014.70, 642.60], ["TopMetal1", 3014.70, 793.80], ["TopMetal1", 3014.70, 945.00], ["TopMetal1", 3014.70, 1096.20],
+    ["TopMetal1", 3014.70, 1247.40], ["TopMetal1", 3014.70, 1398.60], ["TopMetal1", 3090.30, 37.80], ["TopMetal1", 3090.30, 189.00],
+    ["TopMetal1", 3090.30, 340.20], ["TopMetal1", 3090.30, 491.40], ["TopMetal1", 3090.30, 642.60], ["TopMetal1", 3090.30, 793.80],
+    ["TopMetal1", 3090.30, 945.00], ["TopMetal1", 3090.30, 1096.20], ["TopMetal1", 3090.30, 1247.40], ["TopMetal1", 3090.30, 1398.60],
+    ["TopMetal1", 3165.90, 37.80], ["TopMetal1", 3165.90, 189.00], ["TopMetal1", 3165.90, 340.20], ["TopMetal1", 3165.90, 491.40],
+    ["TopMetal1", 3165.90, 642.60], ["TopMetal1", 3165.90, 793.80], ["TopMetal1", 3165.90, 945.00], ["TopMetal1", 3165.90, 1096.20],
+    ["TopMetal1", 3165.90, 1247.40], ["TopMetal1", 3165.90, 1398.60], ["TopMetal1", 3241.50, 37.80], ["TopMetal1", 3241.50, 189.00],
+    ["TopMetal1", 3241.50, 340.20], ["TopMetal1", 3241.50, 491.40], ["TopMetal1", 3241.50, 642.60], ["TopMetal1", 3241.50, 793.80],
+    ["TopMetal1", 3241.50, 945.00], ["TopMetal1", 3241.50, 1096.20], ["TopMetal1", 3241.50, 1247.40], ["TopMetal1", 3241.50, 1398.60],
 ]
 sources.VSS = [
     ["TopMetal1", 28.50, 113.40], ["TopMetal1", 28.50, 264.60], ["TopMetal1", 28.50, 415.80], ["TopMetal1", 28.50, 567.00],
