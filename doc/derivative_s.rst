@@ -333,29 +333,29 @@ Results
 Round d01 (``runs/d01.rst``) met the plan at placement and global route and
 routed clean, but its hand-off models missed the DEF-extracted timing by up to
 22 ps, because the clk_core root buffer stood 544 um from its pin. Round d02
-(``runs/d02.rst``) moves the clock roots to their pins and is the derivative's
-layout. The figures below are sign-off's on d02, which ``make REVISION=S gds``
-rebuilds byte for byte from a clean checkout, as the record run g09 and the
-release run g11 (commit ebfbbd3) did.
+(``runs/d02.rst``) moves the clock roots to their pins, and its flow builds the
+derivative's layout. The figures below are from the record run g16, which
+built the layout with ``make REVISION=S gds`` from a clean checkout of commit
+f18cfac, signed it off and ran the project's checks on it.
 
 .. image:: layout_s.png
    :width: 600
 
-The routed derivative, drawn from round d02. It keeps the base's SRAM columns
+The routed derivative, drawn from run g16. It keeps the base's SRAM columns
 and channels in a die 191.52 um narrower and 102.06 um lower, so the middle
 column and the north band carry the loss.
 
 vce_s is held to the base's limits, with the die held to the chip's slot in
 place of the base's area. The Met column is vce_s's. Revision B's figures are
-those of run g08 for comparison.
+those of the same run for comparison.
 
 ======================  ========================  ==========================  =====================  ===
-Target                  Limit                     vce_s (d02)                 Revision B (g08)       Met
+Target                  Limit                     vce_s (g16)                 Revision B (g16)       Met
 ======================  ========================  ==========================  =====================  ===
-clk_core, slow corner   8.333 ns, 250 ps          +1.183 ns                   +1.165 ns              yes
-Hold, fast and slow     50 ps uncertainty         +0.053, +0.185 ns           +0.047, +0.180 ns      yes
+clk_core, slow corner   8.333 ns, 250 ps          +1.437 ns                   +1.328 ns              yes
+Hold, fast and slow     50 ps uncertainty         +0.050, +0.202 ns           +0.053, +0.230 ns      yes
 corners
-Scan shift mode         25 MHz on both clocks     +3.779 ns                   +3.940 ns              yes
+Scan shift mode         25 MHz on both clocks     +3.793 ns                   +3.791 ns              yes
 Die width, height       at most 2,300 and         2,299.68 x 1,149.12 um      2,491.20 x 1,251.18    yes
                         1,150 um                                              um
 Aspect ratio            1.9 to 2.1                2.001                       1.991                  yes
@@ -365,25 +365,27 @@ Pins                    the base's edges,         all 427 pins, north slots   th
 Spare cells             within 150 um of every    84 clusters, 2,268 cells,   114 clusters, 3,078    yes
                         cell, each kind           30,787 um2, farthest        cells, 41,782 um2
                                                   132.8 um
-Utilization             none (65.05% before       66.07% at placement,        56.28% at placement,   n/a
-                        repair, from the slot)    67.70% final                57.73% final
-Global-route overflow   none before detailed      none                        1 edge 1 track over    yes
-                        routing                                               adjusted capacity
-Clock insertion delay   at most 2.7 ns            1.842 ns (slow)             1.832 ns (slow)        yes
-Hand-off models         clock-to-output within    6.3 ps (slow)               8.5 ps (slow)          yes
+Utilization             none (65.05% before       66.04% at placement,        56.29% at placement,   n/a
+                        repair, from the slot)    67.59% final                57.66% final
+Global-route overflow   none before detailed      1 edge 1 track over         none                   no
+                        routing                   adjusted capacity
+Clock insertion delay   at most 2.7 ns            2.063 ns (slow)             1.921 ns (slow)        yes
+Hand-off models         clock-to-output within    6.2 ps (slow)               7.2 ps (slow)          yes
                         10 ps of the DEF
-Static IR drop          3% per rail               0.053% (VDD)                0.043%                 yes
+Static IR drop          3% per rail               0.098% (VSS)                0.075% (VSS)           yes
 DRC and LVS             kit decks, no waiver      0 markers, clean            0 markers, clean       yes
-Power on the workload   none                      71.8 mW                     72.7 mW                n/a
-Hold buffers            none                      1,052                       1,305 (base 1,149)     n/a
-Coverage, mutants       as the base               100%, 100%, 28 of 30, 19    100%, 100%, 28 of 30,  yes
-                                                  of 20                       19 of 20
+Power on the workload   none                      71.6 mW                     72.6 mW                n/a
+Hold buffers            none                      971                         1,062 (base 1,118)     n/a
+Coverage, mutants       as the base               100%, 100%, 29 of 30, 20    100%, 100%, 28 of 30,  yes
+                                                  of 20                       20 of 20
 ======================  ========================  ==========================  =====================  ===
 
 Revision B's insertion delay is the one measured again on the corrected
-extraction. The hold buffers stand where the base's do, 842 of them in the
-channels and 210 in the middle column, and 648 pad SRAM inputs, 350 register
-or gate inputs and 54 scan inputs.
+extraction. The hold buffers stand where the base's do, 829 of them in the
+channels, 140 in the middle column and 2 in the north band, and 583 pad SRAM
+inputs, 266 register or gate inputs and 122 scan inputs. Global routing left
+one track over the adjusted capacity on one Metal2 gcell edge, and the router
+cleared it with no violation.
 
 The utilization starts above the base's 54% for the reasons given under
 Utilization above.

@@ -195,25 +195,25 @@ floorplan stops if the die's aspect ratio or area leaves the limits' goals of
 1.8 to 2.2 and 4.90 to 5.30 million um2, since with a row this wide a few
 microns more of channel push the ratio over 2.2 (review case W11).
 
-The first synthesis (22,200 cells, 5,631 flops) gave these figures:
+The netlist of run g16 (22,768 cells, 5,634 flops) gives these figures:
 
 =================================  ==============================
 Quantity                           vce_w
 =================================  ==============================
-Pair logic in a channel            32,273 to 32,440 um2
-Nets leaving a channel             181 to 187
-Channel for the cells              68.0 um
-Channel for the mouth wires        187 x 0.48 / (2 x 0.35) = 128.2 um
-Channel with its two halos         143.52 um
-Row                                3,288.44 um
-Cells with scan flops and spares   520,256 um2
+Pair logic in a channel            32,489 to 32,578 um2
+Nets leaving a channel             179 to 185
+Channel for the cells              68.3 um
+Channel for the mouth wires        185 x 0.48 / (2 x 0.35) = 126.9 um
+Channel with its two halos         142.08 um
+Row                                3,282.68 um
+Cells with scan flops and spares   524,099 um2
 SRAMs (8 x 263,946 um2)            2,111,569 um2
-Core                               3,288.48 x 1,515.78 um
-Die                                3,307.68 x 1,530.90 um
-Die area                           5,063,727 um2
-Aspect ratio of the die            2.161
-North band                         721.22 um tall
-Utilization at placement           54.56%, 1.26 points of it spares
+Core                               3,282.72 x 1,523.34 um
+Die                                3,301.92 x 1,538.46 um
+Die area                           5,079,872 um2
+Aspect ratio of the die            2.146
+North band                         728.78 um tall
+Utilization at placement           54.62%, 1.41 points of it spares
 =================================  ==============================
 
 The logic of the band stands in regions under its pins, as in the base: the
@@ -238,7 +238,7 @@ VDD! is a 38.8 um stub that a TopMetal1 strap every 75.6 um covers in only
 about half the placements. Over the SRAMs the grid therefore joins every
 TopMetal1 strap that crosses a Metal4 supply stripe to it by stacked vias, and
 where no VDD strap of the core grid lies over an SRAM's VDD! stubs, one more
-VDD strap is laid over them, clear of the VSS strap there. Six of the eight
+VDD strap is laid over them, clear of the VSS strap there. Five of the eight
 SRAMs got such a strap. Every supply stripe of every SRAM has stacked vias (68
 of 68 VDD! stripes, 64 of 64 VDDARRAY! and 68 of 68 VSS!, 84 to 340 stacks a
 pin). The grid keeps to Metal5 and TopMetal1, and TopMetal2 stays empty.
@@ -246,7 +246,7 @@ pin). The grid keeps to Metal5 and TopMetal1, and TopMetal2 stays empty.
 Clock tree
 ~~~~~~~~~~
 
-clk_core enters on the west edge at y = 969.99 um, beside the band, halfway
+clk_core enters on the west edge at y = 973.35 um, beside the band, halfway
 between the two farthest sinks: the north-east corner of the core and the foot
 of the east channel, which the tree reaches through the channel's mouth. From
 there the tree's longest branch is shortest. The sinks are the registers of the
@@ -260,14 +260,15 @@ and the SRAM inputs' hold at slow needs at least 0.66 to 0.79 ns of it
 
 The plan expected 2.3 to 2.5 ns of insertion at slow, and the review's
 estimate for a tree with repeaters every 200 um was 2.6 to 3.5 ns (case W6).
-The tree builder did better: the built tree reaches the registers in 1.119
-to 2.163 ns at slow, 0.759 to 1.422 ns at typical and 0.550 to 1.003 ns at
-fast, and hclk's 74 registers in 1.257 to 1.309 ns at slow (``make
-REVISION=W check-clock-latency``, round w02). Where the tree leaves an SRAM
-short of its lead, one to three sg13g2_buf_2 delay that bank's capture
-registers instead (18 buffers), as the 150 MHz grade does. The latest sinks
-are those delayed capture registers, and they make the register skew 0.506
-ns at slow.
+The built tree reaches the registers in 1.239 to 2.563 ns at slow, 0.816 to
+1.659 ns at typical and 0.571 to 1.139 ns at fast, and hclk's 76 registers in
+1.105 to 1.178 ns at slow (``make REVISION=W check-clock-latency``, run g16).
+Its latest arrival at slow is above the plan's range and 0.137 ns inside the
+2.7 ns limit. Where the tree leaves an SRAM short of its lead, one to three
+sg13g2_buf_2 delay that bank's capture registers instead (12 buffers), as the
+150 MHz grade does. The latest sink is a register of bank 4 (2.563 ns), whose
+capture registers three buffers delay to 2.538 ns, and the register skew is
+0.544 ns at slow.
 
 Results
 -------
@@ -275,7 +276,7 @@ Results
 .. image:: layout_w.png
    :width: 600
 
-The routed layout of round w02 (``make doc/layout_w.png``, drawn with
+The routed layout of run g16 (``make doc/layout_w.png``, drawn with
 ``flow/picture.tcl`` without the supply grid). The eight SRAMs stand in one
 row with the four channels between the facing pairs, and the logic of the
 band under the pins in the middle of the north edge.
@@ -289,17 +290,17 @@ passes every check. The record of round w02 gives its power by group and cell
 area by origin against revision C's.
 
 ======================================  ===========================  ====
-Target                                  vce_w (w02)                  Met
+Target                                  vce_w (g16)                  Met
 ======================================  ===========================  ====
-Setup, func, slow                       +0.426 ns                    yes
-Setup, shift, slow                      +4.456 ns                    yes
-Hold, fast and slow                     +0.058, +0.226 ns            yes
-Read capture slack, slow                +0.752 ns                    yes
-Clock insertion, at most 2.7 ns         2.163 ns slow, 1.003 fast    yes
-Static IR drop, 3% a rail               0.073% (VSS)                 yes
-Die aspect ratio, 1.8 to 2.2            2.161                        yes
-Die area, 4.90 to 5.30 million um2      5,063,727 um2                yes
-Starting utilization 54%                54.56% at placement          yes
+Setup, func, slow                       +0.422 ns                    yes
+Setup, shift, slow                      +4.442 ns                    yes
+Hold, fast and slow                     +0.053, +0.220 ns            yes
+Read capture slack, slow                +0.760 ns                    yes
+Clock insertion, at most 2.7 ns         2.563 ns slow, 1.139 fast    yes
+Static IR drop, 3% a rail               0.072% (VSS), 0.056% (VDD)   yes
+Die aspect ratio, 1.8 to 2.2            2.146                        yes
+Die area, 4.90 to 5.30 million um2      5,079,872 um2                yes
+Starting utilization 54%                54.62% at placement          yes
 Spare rule, 150 um                      farthest spare within        yes
                                         ``make check-spares``
 Pins, edges and order                   the base's, and two bits     yes
@@ -308,11 +309,16 @@ Ingress throughput, 32 cycles a beat    16 cycles a beat, two lanes  yes
 and lane
 ======================================  ===========================  ====
 
-The figures are from the record run g14 of round w02's layout, rebuilt from
-a clean checkout, and from the project's checks on it. The release run g15
-rebuilt the same final DEF and gave SIGNOFF PASS with the release bars. The
-SRAMs take 68.0 mW of the workload's 81.7 mW at typical, 16.9 mW more than
-revision C's, as their Liberty energy predicts. Sign-off weights the SRAM
+The figures are from the record run g16, which built the layout with ``make
+REVISION=W gds`` from a clean checkout of commit f18cfac, ran ``signoff run
+signoff/vce_w.toml`` on it and then the project's checks. Every check but the
+IR drop passed there. That check had feed points from an earlier layout of
+the row, one of which lies on no VDD strap of this grid. With the points of
+``signoff/vce_w.power.toml`` written from this layout (commit 36b8296), a run
+of the IR check alone passed. The project's own checks passed. The read
+capture slack is that of ``make REVISION=W sram-report`` on the final layout.
+The SRAMs take 68.0 mW of the workload's 81.6 mW at typical, 16.9 mW more
+than revision C's, as their Liberty energy predicts. Sign-off weights the SRAM
 clock states by independent pin duties, as it does for the smaller SRAM
 (:doc:`revision_c`), and the real access count gives about 82 mW for the
 eight SRAMs.
@@ -320,18 +326,14 @@ eight SRAMs.
 Mutants
 ~~~~~~~
 
-Sign-off's mutant draw on vce_w's RTL killed 29 of 30 and 18 of 20 control
-mutants. Two survivors are revision C's: the quadrant index's sign bit (22),
-which only a four-state simulator tells apart, and the request
-synchronizer's first stage without reset (104), which the proof of
-:doc:`specification`, section Surviving mutants, covers, since the window
-patch leaves the synchronizers as they are. The third, 105, inverts a term of
-the sweep's restart condition that matters only while CLEAR waits for the
-pilot walk after the sweep has ended. With 64 tones the sweep (1,024 cycles)
-outlasts every walk (at most 839), so that wait never occurs and no run can
-reach the mutant. With 32 tones the walk outlasts the sweep, and the bench
-catches the same mutant there. It was not proved equal, and it stays a
-survivor of vce_w's draw.
+Sign-off's mutant draw on vce_w's RTL (record run g16) killed 29 of 30 and
+20 of 20 control mutants, and four more were proved equal to the design. The
+survivor is revision C's, the quadrant index's sign bit (22), which only a
+four-state simulator tells apart. Branch coverage is 233 of 234. The branch
+left is CLEAR's wait for the pilot walk after the sweep has ended. With 64
+tones the sweep (1,024 cycles) outlasts every walk (at most 839), so that wait
+never occurs and no run can reach it. With 32 tones the walk outlasts the
+sweep, and the bench covers the branch there.
 
 Testbench
 ---------

@@ -8,7 +8,7 @@ placed cell within 150 um of a spare of each kind, a spare flop usable by a
 metal-only change) and the planned core reset trees. Its sign-off limits are
 those of vce with two more goals: workload power at most 70.0 mW, which is
 the base's figure, and standard-cell area at most 545,000 um2. Revision B
-gives 72.7 mW and 563,075 um2.
+gives 72.6 mW and 561,031 um2.
 
 You build it with ``make REVISION=C`` and any stage target, in
 ``build/vce_c``. It runs the base's flow scripts with revision B's settings
@@ -259,8 +259,8 @@ Total                                              787     59                   
 ================================================  ====  =====  ==============  ============
 
 The enable duty is inferred from the registers' activity in run c00. The
-patched RTL synthesizes to 20,068 cells and 375,771 um2 (frozen RTL: 21,202
-and 384,103 um2), since the line table's hold multiplexers go. ``make
+patched RTL synthesizes to 20,004 cells and 375,601 um2 (frozen RTL: 21,139
+and 384,051 um2), since the line table's hold multiplexers go. ``make
 gating-equiv`` proves that netlist equal to the frozen RTL with each
 library clock gate taken for the enable of its registers, scan_en held at
 0, and an edge at which the core reset ends counted as still in reset,
@@ -299,7 +299,7 @@ Results
 .. image:: layout_c.png
    :width: 600
 
-The routed layout of round c04 (``make doc/layout_c.png``, drawn with
+The routed layout of run g16 (``make doc/layout_c.png``, drawn with
 ``flow/picture.tcl`` without the supply grid).
 
 Three rounds were run (records of rounds c02, c03 and c04). Round c02 took
@@ -339,75 +339,73 @@ Against revision B, by group (sign-off's power run of each, ``make
 power-breakdown``):
 
 ==============================  =================  =================
-Group                           Revision B (c00)   vce_c (c04)
+Group                           Revision B (c00)   vce_c (g16)
 ==============================  =================  =================
-SRAM macros                     51.019 mW          51.017 mW
-Clock network                   7.426 mW           4.235 mW
-Flops on ungated clocks         8.236 mW           4.219 mW
-Flops on gated clocks           2.848 mW           2.992 mW
-Spare flops                     1.185 mW           0.001 mW
-Data logic                      1.451 mW           1.436 mW
-Repair, hold and port buffers   0.529 mW           0.371 mW
-Total                           72.694 mW          64.272 mW
+SRAM macros                     51.019 mW          51.016 mW
+Clock network                   7.426 mW           4.428 mW
+Flops on ungated clocks         8.236 mW           4.154 mW
+Flops on gated clocks           2.848 mW           2.991 mW
+Spare flops                     1.185 mW           0.002 mW
+Data logic                      1.451 mW           1.491 mW
+Repair, hold and port buffers   0.529 mW           0.380 mW
+Total                           72.694 mW          64.464 mW
 ==============================  =================  =================
 
 ==============================  ======================  ======================
-Cell area by origin             Revision B              vce_c (c04)
+Cell area by origin             Revision B (c00)        vce_c (g16)
 ==============================  ======================  ======================
-Synthesized flops and logic     443,932 um2             435,088 um2
+Synthesized flops and logic     443,932 um2             435,440 um2
 Spare clusters and gates        41,782 um2              42,871 um2
-Clock trees                     27,680 um2 (1,613)      22,528 um2 (1,426)
-Hold buffers                    14,154 um2 (1,305)      6,198 um2 (719)
-Design repair buffers           10,025 um2 (1,105)      9,540 um2 (1,142)
-Tie cells                       7,192 um2 (991)         3,948 um2 (544)
-scan_en tree                    6,907 um2               7,013 um2
-Setup repair                    5,955 um2 (875)         6,261 um2 (910)
-Port buffers                    3,143 um2               3,841 um2
-Core reset trees                2,299 um2               2,544 um2
-Total                           563,075 um2             539,831 um2
+Clock trees                     27,680 um2 (1,613)      21,669 um2 (1,291)
+Hold buffers                    14,154 um2 (1,305)      7,347 um2 (835)
+Design repair buffers           10,025 um2 (1,105)      9,346 um2 (1,076)
+Tie cells                       7,192 um2 (991)         3,934 um2 (542)
+scan_en tree                    6,907 um2               7,036 um2
+Setup repair                    5,955 um2 (875)         5,097 um2 (744)
+Port buffers                    3,143 um2               3,217 um2
+Core reset trees                2,299 um2               2,471 um2
+Total                           563,075 um2             538,432 um2
 ==============================  ======================  ======================
 
 ======================================  ===========================  ====
-Target                                  vce_c (c04)                  Met
+Target                                  vce_c (g16)                  Met
 ======================================  ===========================  ====
-Workload power, at most 70.0 mW         64.272 mW                    yes
-Cell area, at most 545,000 um2          539,831 um2                  yes
-Setup, func, slow                       +0.613 ns                    yes
-Setup, shift, slow                      +4.351 ns                    yes
-Hold, fast and slow                     +0.059, +0.226 ns            yes
-Clock insertion, at most 2.7 ns         2.112 ns slow, 0.952 fast    yes
-Static IR drop, 3% a rail               0.042%                       yes
+Workload power, at most 70.0 mW         64.464 mW                    yes
+Cell area, at most 545,000 um2          538,432 um2                  yes
+Setup, func, slow                       +0.599 ns                    yes
+Setup, shift, slow                      +4.920 ns                    yes
+Hold, fast and slow                     +0.063, +0.244 ns            yes
+Clock insertion, at most 2.7 ns         2.485 ns slow, 1.063 fast    yes
+Static IR drop, 3% a rail               0.046% (VSS)                 yes
 Spare rule, 150 um                      farthest spare within        yes
                                         ``make check-spares``
 Outline and pins                        revision B's                 yes
 ======================================  ===========================  ====
 
-The figures are from ``signoff run signoff/vce_c.toml`` on round c04's
-layout and from the project's checks on it. The record run g12 (29 checks)
-and the release run g13 (30 checks, with the release bars) rebuilt the same
-final DEF from a clean checkout and gave SIGNOFF PASS. The setup slack is 0.55 ns
-below revision B's because power recovery gives the slack beyond 0.3 ns
-away. The register skew at the slow corner rose from 0.175 to 0.224 ns with
-the 69 new gated branches. Global routing left two tracks over the adjusted
-capacity on two Metal4 gcell edges (revision B: one), which the router
-cleared. The workload energy is 22,586 nJ (revision B: 25,546 nJ in run
-c00).
+The figures are from the record run g16, which built the layout with ``make
+REVISION=C gds`` from a clean checkout of commit f18cfac, ran ``signoff run
+signoff/vce_c.toml`` on it (SIGNOFF PASS, 29 checks) and then the project's
+checks. Revision B's figures here are those of the same run. The setup slack
+is 0.73 ns below revision B's because power recovery gives the slack beyond
+0.3 ns away. The register skew at the slow corner rose from 0.275 to 0.412 ns
+with the 69 new gated branches. Global routing left six tracks over the
+adjusted capacity on six Metal2 gcell edges (revision B: none), which the
+router cleared. The workload energy is 22,654 nJ (revision B: 25,524 nJ).
 
 Mutants
 ~~~~~~~
 
-Sign-off's mutant draw on the patched RTL (release run g13) killed 27 of 30
-and 19 of 20 control mutants. Three survivors are the base's (a bank's
-sram_read term stuck at 1, a constant bit in the pilot's quadrant index, the
-request synchronizer's first stage without reset). The fourth is new: the
-clock of line 9's SEED gate inverted, so that its registers take the write
-on the falling edge. No run of the release 1.4 testbench told the two
-apart, because the write data is held over the whole cycle in which the gate
-opens. The one difference is in the response to the write, which carries the
-register's value at the edge that takes the write: the old value in the
-design and already the new one in the mutant. The ahb run now checks the
-value that every write returns and kills the mutant. The VCE specification
-gives the outcome of all four survivors in its section Surviving mutants.
+Sign-off's mutant draw on the patched RTL (record run g16) killed 29 of 30
+and 20 of 20 control mutants, and two more were proved equal to the design.
+The one survivor (22) is the base's, a constant bit in the pilot's quadrant
+index, which only a four-state simulator tells apart. Mutant 8 inverts the
+clock of line 9's SEED gate, so that its registers take the write on the
+falling edge. The write data is held over the whole cycle in which the gate
+opens, so the one difference is in the response to the write, which carries
+the register's value at the edge that takes the write: the old value in the
+design and already the new one in the mutant. The ahb run checks the value
+that every write returns and kills the mutant. The VCE specification gives
+the outcome of the survivors in its section Surviving mutants.
 
 Hazards
 -------

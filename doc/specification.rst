@@ -653,11 +653,20 @@ minimum length of hresetn matters as much as that of rst_core_n.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant draw of release 1.4 left four survivors: mutants 14, 21 and
-108 of the base, which revision C's draw numbers 16, 22 and 105, and revision
-C's own mutant 8. Two checks in the runs above now kill 14 and 8, a proof
-shows 108 equal to the design in the functional mode under the specified
-clocks and resets, and 21 is caught only by a four-state simulator.
+Sign-off's draw on the present RTL leaves mutant 21 of the base (revision C's
+22) and, where sign-off's own analysis of it does not end in time, the base's
+mutant 31. Mutant 14 of the base (revision C's 16) and revision C's mutant 8
+are caught by checks that were added for them. The mutant that takes the
+reset off the first stage of the request synchronizer (108 of earlier draws)
+is no longer drawn, and a proof covers it.
+
+Mutant 31 lets the pilot generator's step counter run on past all ones after
+a beat's last update, so the pilot bits that it registers change between
+beats. A bank takes those bits only at the capture edges of a beat's reads,
+which all come before the counter would wrap, so no output changes. This rests
+on reading the RTL and was not proved. When sign-off's analysis of the mutant
+ends, it sets it aside as changing only values that no output uses (vce_s in
+run g16), and when it does not end in time the mutant counts as a survivor.
 
 Mutant 14 sets bank 2's A_REN in every access that is not part of a beat, so
 each clear becomes a write with read-through, and the SRAM's output register
@@ -678,8 +687,8 @@ reads each of the 51 writable registers, writes its inverse and compares the
 write's ahb_rdata with the value read before, and it fails on mutant 8 at
 SEED 9.
 
-Mutant 108 takes the reset off the first stage of the bridge request
-synchronizer in clk_core. It differs from the design only when a clk_core edge
+The request synchronizer's mutant takes the reset off the first stage of the
+bridge request synchronizer in clk_core. It differs from the design only when a clk_core edge
 samples a high request in the last cycle of a core reset. The hclk side drops
 its request on the third hclk edge after rst_core_n falls (the fourth when the
 fall meets the first edge's sampling window) and raises it again no sooner
@@ -716,11 +725,11 @@ under 5 s.
 
 The equivalence tool counts clock ticks but has no clock periods or reset
 lengths, so on the whole block it reports the difference after a core reset of
-one cycle with both clocks ticking together. Mutant 108 is therefore equal to
+one cycle with both clocks ticking together. The mutant is therefore equal to
 the design under the specified clocks and resets in the functional mode, but
 not for every input and not with scan_mode high, where a bench case could
 kill it. Revision C's patch leaves the slave and the synchronizers as they
-are, so the proof holds for its mutant 105 as well.
+are, so the proof holds for revision C and vce_w as well.
 
 Mutant 21 inverts the sign bit of the 6-bit index that selects bank 3's
 first-lane quadrant bits in the pilot table. The index then lies below the
