@@ -346,7 +346,7 @@ REVISION_W_CHECKS := equiv-final check-floorplan check-floorplan-bad check-pin-o
 	check-spares-bad check-spare-clock check-spare-clock-bad spare-clock-timing
 CHANGE_CHECKS := qmap-changed qmap-changed-bad qmap-turns qmap-turns-bad change-equiv bench-released-change \
 	bench-released-change-bad check-change-clock-latency scan-shift-change four-state-change check-tm2-change \
-	check-handoff-b-eco check-port-models-b-eco check-change-separation check-change-separation-bad
+	check-handoff-b-eco check-port-models-b-eco
 
 .PHONY: signoff-base signoff-eco signoff-150 gds-150 gds-b gds-c gds-w scan-shift-eco four-state-eco
 

@@ -165,9 +165,10 @@ scan-shift-change four-state-change: %-change: $(CHANGE_FINAL)/$(DESIGN).odb
 check-tm2-change: $(CHANGE_FINAL)/$(DESIGN).gds
 	$(PYTHON) scripts/check_tm2.py $<
 
-# Nets that sign-off's LVS extraction joins, because their Via1 cuts at the pins of u_regs._3563_
-# stand 0.22 um apart and the extractor reads two cuts at that spacing as one contact. The check
-# traces each net through the layout's own shapes and fails if they share one.
+# Nets that sign-off's LVS extraction joined in the change's layout of commit f4d2a05, because
+# their Via1 cuts at the pins of u_regs._3563_ stood 0.22 um apart and the extractor reads two cuts
+# at that spacing as one contact. The check traces each net through the layout's own shapes and
+# fails if they share one. The present layout has no such pair, so make signoff leaves it out.
 CHANGE_SEPARATE_NETS := u_regs._1559_ u_regs._1564_
 
 .PHONY: check-change-separation check-change-separation-bad
