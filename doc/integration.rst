@@ -590,8 +590,8 @@ Wide-window derivative
 ----------------------
 
 The derivative vce_w (:doc:`derivative_w`) estimates a window of 64 tones on
-eight RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs. It is a macro of 3,307.68 x
-1,530.90 um with the base's pin edges, layers and order, one supply pair on
+eight RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs. It is a macro of 3,301.92 x
+1,538.46 um with the base's pin edges, layers and order, one supply pair on
 TopMetal1 and nothing on TopMetal2. Build its views with ``make gds-w
 handoff-w`` and read them back with ``make check-handoff-w
 check-port-models-w``; they are written to ``build/vce_w/handoff/``.

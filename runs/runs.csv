@@ -72,3 +72,16 @@ g15-change,2026-12-26,1dea99e,signoff,1.164,0.00,0.046,incremental,0,563075,57.7
 g15-s,2026-12-26,1dea99e,signoff,1.183,0.00,0.053,0,0,550024,67.70
 g15-c,2026-12-26,1dea99e,signoff,0.613,0.00,0.059,2 tracks on 2 edges,0,539831,56.97
 g15-w,2026-12-26,1dea99e,signoff,0.426,0.00,0.058,2 tracks on 2 edges,0,645362,54.56
+g16,2026-12-26,f18cfac,signoff,1.162,0.00,0.052,1 track on 1 edge,0,518093,56.26
+g16-eco,2026-12-26,f18cfac,signoff,1.125,0.00,0.061,incremental,0,519341,56.30
+g16-150,2026-12-26,f18cfac,signoff,0.110,0.00,0.061,1 track on 1 edge,0,517685,56.24
+g16-b,2026-12-26,f18cfac,signoff,1.328,0.00,0.053,1 track on 1 edge,0,561031,57.66
+g16-change,2026-12-26,f18cfac,signoff,1.328,0.00,0.053,incremental,0,561031,57.66
+g16-s,2026-12-26,f18cfac,signoff,1.437,0.00,0.050,1 track on 1 edge,0,547179,67.59
+g16-c,2026-12-26,f18cfac,signoff,0.599,0.00,0.063,6 tracks on 6 edges,0,538432,56.92
+g16-w,2026-12-26,f18cfac,signoff,0.422,0.00,0.053,1 track on 1 edge,0,654167,55.31
+g17,2026-12-26,2a9d641,signoff,1.292,0.00,0.043,1 track on 1 edge,0,517839,56.25
+g17-eco,2026-12-26,2a9d641,signoff,1.026,0.00,0.053,incremental,0,519064,56.29
+g17-150,2026-12-26,2a9d641,signoff,0.122,0.00,0.049,2 tracks on 2 edges,0,517799,56.25
+g17-b,2026-12-26,2a9d641,signoff,1.240,0.00,0.041,1 track on 1 edge,0,561368,57.67
+g17-change,2026-12-26,2a9d641,signoff (part),1.240,0.00,0.041,incremental,,561368,57.67
