@@ -616,28 +616,27 @@ What the chip must change for it:
 Sign-off status
 ---------------
 
-All eight configurations are signed off. The release run g15 was ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 1dea99e, whose
-eight layouts were built from the RTL in the same clone just before it: the
-base, the ECO on the base, the 150 MHz grade, revision B and the metal-only
-change on it, the derivative vce_s, revision C and the wide-window derivative
-vce_w. The sign-off command gave SIGNOFF PASS with the release bars on all
-eight (30 checks passed for vce, vce_150, vce_b, vce_s, vce_c and vce_w, 31
-for vce_eco and vce_b_eco). Every project check of the eight layouts passed,
-and so did every bad input of the checks. The final DEFs of the seven earlier
-configurations are byte for byte those of release 1.4. ``tb/pending`` (the
-list of open items) is empty.
+The release run g18 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit 159845e, whose eight layouts were built from the RTL in the
+same clone just before it: the base, the ECO on the base, the 150 MHz grade,
+revision B and the metal-only change on it, the derivative vce_s, revision C
+and the wide-window derivative vce_w. G18_SUMMARY ``tb/pending`` lists the
+hand-off models' miss at scan_in[3] in shift mode on the base and the ECO
+revision (41.3 ps at slow against 20 ps): the port's net runs 1,777.5 um from
+its pin to the buffer that timing repair put beside bank 5, and the model
+holds that net as a pin capacitance, so your timing of scan_in[3] should use
+the block's SPEF or allow that difference.
 
 These parts are not measured as the chip will see them:
 
 - The static IR drop is read with the chip's feed points modelled as a VDD and
-  VSS pair of TopMetal2 straps every 151.2 um. Run g06 read 0.042% on VDD and
-  0.061% on VSS at the workload's activity for the base (70.0 mW), the same
-  for the ECO revision (70.1 mW), and 0.060% and 0.155% for the 150 MHz grade
-  (87.3 mW). Run g08 read 0.043% for revision B and its change (72.7 mW), run
-  g11 0.053% on VDD for vce_s (71.8 mW), with its own feed points on its 30
-  straps a net, run g13 0.042% for vce_c (64.3 mW), and run g14 0.073% on VSS
-  for vce_w (81.7 mW). Your own straps decide the real figure.
+  VSS pair of TopMetal2 straps every 151.2 um. At the workload's activity
+  run g17 read 0.144% on VSS for the base and the ECO revision (70.3 mW),
+  0.074% for the 150 MHz grade (87.8 mW) and 0.073% for revision B and its
+  change (72.6 mW), and run g16 read 0.098% for vce_s (71.6 mW), with its own
+  feed points on its straps, 0.046% for vce_c (64.5 mW) and, with feed points
+  written from its new outline, 0.072% on VSS and 0.056% on VDD for vce_w
+  (81.6 mW). Your own straps decide the real figure.
 - The SRAMs are black boxes to DRC and LVS, and the DRC deck did not check
   density.
 - The scan_en tree (664 buffers in five levels, run a01) is timed only by

@@ -781,19 +781,17 @@ The plan estimated about 22,700 cells at LANES = 2, clock tree, hold cells and
 port buffers included. The first synthesis of the full RTL (run s01) counted
 21,084 cells at LANES = 2 and 19,435 at LANES = 1, 4,496 and 4,472 of them
 flip-flops. LANES = 2 comes nearer the requirements' 31,000 cells and is the
-value the block is built with. The frozen RTL synthesizes to 21,202 cells,
-4,577 of them flip-flops, and its routed layout (runs g01 and g02) holds
-28,287 placed cells, since the clock tree, the port buffers and about 980 hold
-buffers come on top. The design is not padded to reach 31,000 cells.
+value the block is built with. The present RTL synthesizes to 21,139 cells,
+4,580 of them flip-flops, and its routed layout (run g17) holds 27,155 placed
+cells, since the clock tree, the port buffers and 1,121 hold buffers come on
+top. The design is not padded to reach 31,000 cells.
 
-Hold padding holds 1,149 buffers in the released base, 171 more than in run
-g02. Why it grew from run g02 to run g03 was not traced. Following each chain
-to its load gives 714 on SRAM inputs (444 on A_DIN), 181 on flop D and SCD
-pins and 254 that end behind other gates (record of run g04). The SRAMs' hold
-times, which the early SRAM clock covers only in part, take most of them. The
-150 MHz grade holds 709, since its longer SRAM lead covers more of the SRAMs'
-hold, revision B 1,305 and vce_s 1,052 (842 of them in its channels and 648
-on SRAM inputs, counted by ``scripts/hold_padding.py``).
+Following each hold buffer chain to its load (``scripts/hold_padding.py`` on
+the final DEFs of runs g16 and g17) gives 879 of the base's on SRAM inputs, 238
+on register and gate inputs and 4 on scan inputs. The SRAMs' hold times, which
+the early SRAM clock covers only in part, take most of them. The 150 MHz grade
+holds 823, since its longer SRAM lead covers more of the SRAMs' hold, revision
+B 1,072, vce_s 971, revision C 835 and vce_w 869.
 
 The locked limits set cells = 62,000 and describe it as a ceiling of twice the
 planned size. The sign-off command reads that number as the planned size and
@@ -809,7 +807,10 @@ and the power grid are derived in :doc:`floorplan`.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 48e8148, after the first routed layout (run g01)
-met timing with over 1 ns of setup slack and the testbench reached every line
-and branch. From then on an RTL change needs a reason from a report, a review
-or a failing test, and its run record names it.
+The RTL was first frozen at commit 48e8148, after the first routed layout (run
+g01) met timing with over 1 ns of setup slack and the testbench reached every
+line and branch. It is now frozen at commit 0ca53d7, which mends the BIST
+hand-over and the slave's view of the core reset in the frozen RTL and in the
+patches of revision C and vce_w (record of run g16), and every configuration
+was laid out again from it. An RTL change needs a reason from a report, a
+review or a failing test, and its run record names it.

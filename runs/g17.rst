@@ -26,7 +26,8 @@ vce        277dc20f  SIGNOFF PASS  +1.292 ns  +0.043 ns  +0.204 ns  517,839 um2 
 vce_eco    2a378e8b  SIGNOFF PASS  +1.026 ns  +0.053 ns  +0.225 ns  519,064 um2  70.3 mW  29/30, 20/20
 vce_150    80abdde1  SIGNOFF PASS  +0.122 ns  +0.049 ns  +0.160 ns  517,799 um2  87.8 mW  29/30, 20/20
 vce_b      bc9b75bd  SIGNOFF PASS  +1.240 ns  +0.041 ns  +0.188 ns  561,368 um2  72.6 mW  29/30, 20/20
-vce_b_eco  8de3d25f  partial       +1.240 ns  +0.041 ns  +0.188 ns  561,368 um2  72.6 mW  not run=========  ========  ============  =========  =========  =========  ===========  =======  ============
+vce_b_eco  8de3d25f  partial       +1.240 ns  +0.041 ns  +0.188 ns  561,368 um2  72.6 mW  not run
+=========  ========  ============  =========  =========  =========  ===========  =======  ============
 
 The change's LVS passed (10 of 10 items), so the short that the extractor
 made in run g16 of two Via1 cuts at minimum spacing does not occur in this
