@@ -6,8 +6,8 @@ signed-off routed database. The estimate bus moves to the east end of the
 north edge, because the precoder has moved east in the chip floorplan, and the
 error ingress and estimate egress get the wider budgets that the chip's long
 top-level routes leave. Both revisions are delivered until the precoder's move
-is approved. The RTL stays as frozen, and the base's scripts stay as they are,
-so ``make`` rebuilds the base database that the ECO starts from.
+is approved. The ECO changes neither the RTL nor the base's scripts, so
+``make`` rebuilds the base database that the ECO starts from.
 
 What moves
 ----------
@@ -58,8 +58,8 @@ then sets these four maximum delays again, so every other constraint is the
 base's.
 
 In the base layout the egress registers stand in the normalizer region, at
-x = 890 to 1,040 um and y = 1,100 to 1,220 um. The moved pins are 1,250 to
-1,600 um east of them, so every est net needs repeaters, and est_ready
+x = 820 to 1,040 um and y = 1,050 to 1,240 um. The moved pins are 1,250 to
+1,660 um east of them, so every est net needs repeaters, and est_ready
 reaches the normalizer's handshake gate over the same distance. The error
 ingress pins do not move, and only the tighter budgets act on them.
 
@@ -138,8 +138,8 @@ throughput goal is computed from the workload's figures.
 Repeaters
 ~~~~~~~~~
 
-The est nets run from the normalizer's flip-flops at x = 890 to 1,040 um to
-port buffers at x = 2,293 to 2,480 um, about 1.3 to 1.6 mm, mostly on Metal5
+The est nets run from the normalizer's flip-flops at x = 820 to 1,040 um to
+port buffers at x = 2,293 to 2,480 um, about 1.3 to 1.7 mm, mostly on Metal5
 along the north band. Round e01 left them unbuffered, because the placement
 estimate gives these runs 0.13 fF/um where the extracted max RC SPEF gives
 0.25 fF/um (net6102, 1,462 um of route: 0.19 pF estimated, 0.37 pF
@@ -150,61 +150,70 @@ wire at the slow corner::
 
     0.5 x 0.30 pF / 0.25 fF/um = 600 um
 
-Each est net therefore gets two or three repeaters. The spacing holds for all
+Each est net therefore gets two to four repeaters. The spacing holds for all
 the interface paths, so a few error ingress nets that run over 600 um from
-their port buffer to their register get one as well. In round e04 the
-repeaters are 165 sg13g2_buf_1 cells, 155 on the est nets and 10 on err_data
-nets, and the worst est output path (est_data[37]) keeps 1.256 ns of slack
-against the 4.2 ns budget at the slow corner.
+their port buffer to their register get one as well. In run g17 the ECO
+added 165 repeaters: 150 sg13g2_buf_1 on the est nets, 12 sg13g2_buf_1 on
+err_data nets and three sg13g2_buf_8 on the err_ready net, whose flip-flop
+also drives scan_out[3] on the west edge. The worst est output path
+(est_data[27]) keeps 1.361 ns of slack against the 4.2 ns budget at the slow
+corner.
 
 Result
 ------
 
-The release run g04 (``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of commit 58973e8) rebuilt the base, ran the ECO on it as round e05
-did, and signed off both revisions. The sign-off command gave SIGNOFF PASS on
-``signoff/vce_eco.toml`` with the release bars, 31 checks passed, and timed the
-ECO layout in both modes at all three corners. The table gives the worst path
-of each port group in func mode, from round e04, whose logic and wires e05
-and g04 keep unchanged.
+Run g17 rebuilt the base on a clean clone of commit 2a9d641, ran the ECO on
+it and ran the sign-off command on both revisions with ``--record``. The
+sign-off command gave SIGNOFF PASS on ``signoff/vce_eco.toml``, 30 checks
+passed, and timed the ECO layout in both modes at all three corners. The
+release run g18 repeated its timing figures exactly. The table gives the
+worst path of each port group in func mode.
 
 =====================================  ===========  ==========  ==========
 Port group                             Budget (ns)  Slow (ns)   Fast (ns)
 =====================================  ===========  ==========  ==========
-Error ingress inputs, setup            3.75 in      +2.688      +3.745
-err_ready, setup                       4.2 out      +2.408      +3.359
-est outputs, setup                     4.2 out      +1.256      +2.984
-est_ready, setup                       3.75 in      +1.299      +3.240
-Error ingress inputs, hold             0 in         +0.350      +0.100
-est outputs, hold                      0 out        +1.498      +0.495
+Error ingress inputs, setup            3.75 in      +2.727      +3.774
+err_ready, setup                       4.2 out      +2.992      +3.539
+est outputs, setup                     4.2 out      +1.361      +3.021
+est_ready, setup                       3.75 in      +1.026      +3.178
+Error ingress inputs, hold             0 in         +0.253      +0.053
+est outputs, hold                      0 out        +1.408      +0.453
 =====================================  ===========  ==========  ==========
 
-In g04 the worst checks of the ECO layout are the recovery of
-u_normalizer.est_data[6] from u_core_reset.second (+1.234 ns at the slow
-corner), the est_ready setup path to u_normalizer.last_sent (+1.299 ns) and
-the est_data[37] output (+1.256 ns). The worst hold is the base's ahb_wdata[0]
-input (+0.056 ns at the fast corner), and shift mode has +1.630 ns. The
-equivalence tool proved the ECO's netlist equal to the RTL
-(``tools/logs/eco_equiv.txt``), sign-off's frozen check passed with 165 cells
-added, 66 moved and 348 nets rerouted, and ``make check-eco-pins``,
-``check-eco-freeze``, ``check-eco-count`` (726 of 1,500, fillers included)
-and ``check-eco-clock-latency`` (clk_core insertion 1.066 to 1.774 ns at the
-slow corner) passed. DRC found no marker, LVS matched, and the static drop
-was 0.061% on VSS.
+In g17 the worst checks of the ECO layout are the est_ready setup path to
+u_normalizer.last_sent (+1.026 ns at the slow corner), the recovery of
+u_bank2.busy from u_core_reset.second (+1.326 ns) and the est_data[27] output
+(+1.361 ns). The worst hold is the err_data[42] input (+0.053 ns at the fast
+corner), and shift mode has +2.547 ns. Sign-off's frozen check passed with
+165 cells added, 1 resized, 66 moved and 331 nets rerouted. DRC found no
+marker, LVS matched, and the static drop was 0.144% on VSS.
 
-``make check-eco-clock-latency`` gives these figures on the layouts of commit
-4030a1a, extraction with the technology LEF's via resistance. The clk_core
-tree is the base's, so its insertion delay and SRAM lead equal the base's, and
-the register skew and hclk differ from the base's by 1 to 13 ps:
+In the release run g18, whose base and ECO layouts equal those of g17 byte for
+byte, ``make check-eco-pins``, ``check-eco-freeze``, ``check-eco-count`` (745
+of 1,500, fillers included) and ``check-eco-clock-latency`` (clk_core
+insertion 1.074 to 1.917 ns at the slow corner) passed, and ``make equiv-eco``
+proved the ECO's netlist equal to the RTL. ``make check-port-models-eco``
+failed at scan_in[3] alone. In shift mode that input's setup and hold differ
+from the hand-off model's by 41.3 ps at the slow corner, 34.0 ps at typical
+and 24.4 ps at fast, against a tolerance of 20 ps. Timing repair put the
+port's only buffer in the middle column, so its net runs 1,777.5 um from the
+pin, and the model holds that net as a pin capacitance without its resistance.
+The miss is listed in ``tb/pending``, and every other port of the model is
+within its tolerance.
+
+``make check-eco-clock-latency`` gave these figures in run g18. The clk_core
+tree is the base's, so its insertion delay and SRAM lead are within 1 ps of
+the base's, and the register skew and hclk differ from the base's by at most
+11 ps:
 
 =========  ============  ============  ============  ============
 Corner     clk_core      clk_core      SRAM lead     hclk
            insertion     register      over its      insertion
            (ns)          skew (ns)     bank (ns)     (ns)
 =========  ============  ============  ============  ============
-slow       1.145-1.864   0.176         0.539-0.657   1.125-1.144
-typical    0.744-1.240   0.158         0.335-0.419   0.742-0.755
-fast       0.521-0.873   0.143         0.217-0.279   0.518-0.526
+slow       1.074-1.917   0.183         0.445-0.751   1.285-1.349
+typical    0.694-1.223   0.110         0.281-0.474   0.827-0.875
+fast       0.478-0.837   0.084         0.185-0.313   0.565-0.595
 =========  ============  ============  ============  ============
 
 The script was developed in rounds e01 to e03 on a copy of run g02's layout.
@@ -214,8 +223,9 @@ cells in place.
 .. image:: layout_eco.png
    :width: 100%
 
-The routed ECO layout of round e05. The estimate bus now ends the north edge
-at its east end, at the top right.
+The routed ECO layout of run g17 (commit 2a9d641), drawn by ``make
+pictures``. The estimate bus now ends the north edge at its east end, at the
+top right.
 
 Instance budget
 ---------------
@@ -227,10 +237,11 @@ fillers to 1,500. Sign-off's figures cells_added, cells_resized and
 cells_moved leave filler cells out, and its goal holds their sum to 1,500 as
 well.
 
-Round e05 added 165 repeaters and moved the 66 est port buffers, 231 logic
-cells in all, and changed 495 filler cells (367 added and 128 resized, where a
-new filler took the name of a removed one). That is 726 changed instances of
-the 1,500.
+In run g17 the ECO added 165 repeaters, resized one buffer and moved the 66
+cells that drive or receive the est pins, 232 logic cells in all, and changed
+513 filler cells (376 added and 137 resized, where a new filler took the name
+of a removed one). That is 745 changed instances of the 1,500, as ``make
+check-eco-count`` counted in run g18.
 
 Freeze
 ------

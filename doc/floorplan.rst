@@ -10,13 +10,14 @@ and all 306 interface pins are on the north edge.
 .. image:: layout_placed.png
    :width: 100%
 
-The picture shows run p02 (commit 05a7279) after placement. The green blocks
-are the SRAMs, and the grey boxes are the placement regions.
+The picture shows the base after placement in run g17 (commit 2a9d641), drawn
+by ``make pictures``. The green blocks are the SRAMs, and the grey boxes are
+the placement regions.
 
 The figures in this document come from run p02 unless another run is named.
 That run synthesized the RTL of the working tree at LANES = 2, and the flow
-scripts of commit 05a7279 placed it. ``make place`` rebuilds it, and
-``make check-floorplan`` holds it to the targets below.
+scripts of commit 05a7279 placed it. ``make place`` places the present RTL,
+and ``make check-floorplan`` holds that placement to the targets below.
 
 Outline
 -------
@@ -240,9 +241,9 @@ points are then on every TopMetal1 strap of the net, at y = 37.8 + k x 151.2 um
 for VDD and y = 113.4 + k x 151.2 um for VSS, from the die's south edge.
 
 Sign-off reads the static drop on the routed layout at the workload's
-activity, with these feed points. Run g02 gave 0.044% on VDD and 0.039% on VSS
-at 70.2 mW, against the limit of 3%. No estimate before routing is quoted,
-since none was made from a committed script.
+activity, with these feed points. Run g17 (commit 2a9d641) gave 0.037% on VDD
+and 0.144% on VSS at 70.3 mW, against the limit of 3%. No estimate before
+routing is quoted, since none was made from a committed script.
 
 Scan
 ----
@@ -346,6 +347,12 @@ clk_core   every clk_core flop, 16 SRAM clock pins     34 sg13g2_slgcp_1
 hclk       74 flops (AHB-Lite slave and bridge half)    7 sg13g2_slgcp_1
 =========  ==========================================  =================
 
+Once a tree is built, the clock stage moves its root buffer to within 50 um
+of the clock pin. The hand-off model sees a clock port's net as one pin
+capacitance, so the wire to a root that stands further in would be missing
+from every arc of that clock. In run g17 the tree builder had put the base's
+clk_core root 655.8 um and its hclk root 184.3 um from their pins.
+
 Early SRAM clocks
 ~~~~~~~~~~~~~~~~~
 
@@ -388,18 +395,17 @@ Corner     clk_core      clk_core      SRAM lead     hclk
            insertion     flop skew     over its      insertion
            (ns)          (ns)          bank (ns)     (ns)
 =========  ============  ============  ============  ============
-slow       1.145-1.864   0.175         0.539-0.657   1.112-1.133
-typical    0.744-1.240   0.158         0.335-0.419   0.734-0.749
-fast       0.521-0.873   0.142         0.217-0.279   0.513-0.522
+slow       1.075-1.918   0.183         0.445-0.750   1.274-1.338
+typical    0.694-1.224   0.114         0.281-0.474   0.821-0.869
+fast       0.478-0.837   0.086         0.185-0.313   0.561-0.591
 =========  ============  ============  ============  ============
 
-These figures come from ``make check-clock-latency`` on the layouts of commit
-4030a1a, extraction with the technology LEF's via resistance. The flow's
-extraction before that commit gave every via a tenth of that resistance, and
-the check read 1.066 to 1.774 ns at the slow corner on the same layout.
+These figures come from ``make check-clock-latency`` in the release run g18,
+on a layout equal byte for byte to that of run g17 (commit 2a9d641), extracted
+with the technology LEF's via resistance.
 
 The lower end of the clk_core insertion delay is at the SRAM clock pins. The
-specification's limit is 2.7 ns at every corner, so the tree keeps 0.84 ns in
+specification's limit is 2.7 ns at every corner, so the tree keeps 0.78 ns in
 hand at the slow corner. The lead shrinks with every other delay at the fast
 corner, where the SRAM inputs still meet hold.
 

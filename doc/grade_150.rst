@@ -1,12 +1,13 @@
 VCE 150 MHz speed grade
 =======================
 
-The 150 MHz grade (configuration ``vce_150``) is a layout of the frozen RTL
+The 150 MHz grade (configuration ``vce_150``) is a layout of the base's RTL
 with clk_core at 6.667 ns at the slow corner (1.08 V, 125 C, 5% OCV). It keeps
 the base revision's outline (2,491.20 x 1,251.18 um), every pin in its base
 place, the supply feeds, hclk at 50 MHz, scan shift at 25 MHz, the port budgets
-in ns and the layers. The 120 MHz base and ECO revisions stay as released, and
-the ECO revision has no 150 MHz variant.
+in ns and the layers. Its settings are read only with ``GRADE=150``, so they
+leave the 120 MHz base and ECO layouts alone, and the ECO revision has no
+150 MHz variant.
 
 You build the grade with ``make GRADE=150`` and any stage target. It runs the
 same flow scripts as the base, in ``build/vce_150``, with these differences:
@@ -156,12 +157,12 @@ Pins by group                     A_DIN 287,         A_BIST_DIN 161,
                                   A_BIST_ADDR 72
 ================================  =================  ==================
 
-The base has 1,149 hold buffers, 714 of them on SRAM inputs. By this estimate
-the grade should need about 17% of the SRAM padding, mostly on the BIST data
-and byte mask, which one register drives into all eight SRAMs. The estimate
-adds a uniform lead to the base's netlist, so only the grade's own count is a
-result (case G5). The hold buffers
-elsewhere (435 in the base) sit on paths that the period does not change.
+The release 1.0 base had 1,149 hold buffers, 714 of them on SRAM inputs. By
+this estimate the grade should need about 17% of the SRAM padding, mostly on
+the BIST data and byte mask, which one register drives into all eight SRAMs.
+The estimate adds a uniform lead to the base's netlist, so only the grade's
+own count is a result (case G5). The hold buffers elsewhere (435 in that
+base) sit on paths that the period does not change.
 
 Read hold is not at risk: A_DOUT's 2.367 ns at the fast corner dwarfs any lead.
 
@@ -169,22 +170,24 @@ Normalizer products
 -------------------
 
 The products run from ``recip_pair`` through a 16 x 8 multiplier into
-``product_high`` and ``product_low``. In the base they have cells that repair
-never had to upsize at 8.333 ns: an xnor2_1 with a 0.58 ns slew and an inv_1
-with seven loads cost 1 ns together, and a ripple of seven a21o stages ends the
-add. Synthesis at 6.667 ns estimated these paths at +0.10 ns with the lead
-file, and setup repair at 6.667 ns upsizes the weak drivers. Should the class
-still miss, the next attempts are a placement region for the multiplier, then
-targeted upsizing of its first stages, and last a product pipeline stage
-behind an RTL parameter whose default keeps the released netlist (case G16).
+``product_high`` and ``product_low``. In the release 1.0 base they had cells
+that repair never had to upsize at 8.333 ns: an xnor2_1 with a 0.58 ns slew
+and an inv_1 with seven loads cost 1 ns together, and a ripple of seven a21o
+stages ends the add. Synthesis at 6.667 ns estimated these paths at +0.10 ns
+with the lead file, and setup repair at 6.667 ns upsizes the weak drivers.
+Should the class still miss, the next attempts are a placement region for the
+multiplier, then targeted upsizing of its first stages, and last a product
+pipeline stage behind an RTL parameter whose default keeps the base's
+netlist (case G16).
 
 Core reset recovery
 -------------------
 
-The core reset synchronizer's output gate drives 778 RESET_B pins across the
-die. Design repair buffered that net with 177 cells, and the worst path runs
-through 24 of them, mostly sg13g2_buf_1, for 6.1 ns from the synchronizer to
-``u_normalizer.est_data[6]``. Recovery at 6.667 ns fails by 0.374 ns.
+In the release 1.0 base the core reset synchronizer's output gate drove 778
+RESET_B pins across the die. Design repair buffered that net with 177 cells,
+and the worst path ran through 24 of them, mostly sg13g2_buf_1, for 6.1 ns
+from the synchronizer to ``u_normalizer.est_data[6]``. Recovery at 6.667 ns
+failed by 0.374 ns.
 
 The grade builds the distribution as the base builds its scan_en tree: once
 the chains are stitched, the loads are taken off the net, clustered by
@@ -211,9 +214,10 @@ BIST read data
 --------------
 
 The limits give the BIST and scan ports half the period, so the bist_dout
-outputs have 3.333 ns from the mean clock arrival. They leave ``u_normalizer.select_data`` through two inverters and the
-output buffer, with +0.323 ns in the base at 6.667 ns. Nothing is planned, and
-each round reports them.
+outputs have 3.333 ns from the mean clock arrival. They leave
+``u_normalizer.select_data`` through two inverters and the output buffer, with
++0.323 ns in the release 1.0 base at 6.667 ns. Nothing is planned, and each
+round reports them.
 
 Rounds and targets
 ------------------
@@ -234,104 +238,100 @@ proof of its final netlist, and the port models.
 The figures to watch each round are the lead at each bank and corner (the
 clock stage prints them), the worst slack of each class above, the hold
 buffers by origin (``make added-cells``), and utilization in the fixed outline
-(the base placed 27,054 cells at 54.9%). The base's static drop, 0.042% on VDD
-and 0.061% on VSS, scaled by the 25% higher power, stays near 0.08%
-(case G13).
+(the release 1.0 base placed 27,054 cells at 54.9%). That base's static
+drop, 0.042% on VDD and 0.061% on VSS, scaled by the 25% higher power, stays
+near 0.08% (case G13).
 
 Release
 -------
 
-The 120 MHz base and ECO layouts must stay those of release 1.0: their final
-DEFs are compared with a clean build of the release commit before each
-release run. The grade's figures are recorded by a sign-off run of their own
-(``--record``), and the release run is ``make signoff SIGNOFF_FLAGS=--release``
-on a clean checkout, which signs off all three configurations and runs every
-project check. ``make handoff`` builds the grade's views with the base's
-rules, and CI runs the grade's bench, flow through placement, proof and early
-check.
+The grade's figures are recorded by a sign-off run of their own
+(``--record``), and the release run is ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout, which signs off every
+configuration and runs every project check. ``make handoff`` builds the
+grade's views with the base's rules, and CI runs the grade's bench, flow
+through placement, proof and early check.
 
 Results
 -------
 
 Round f01 left only the SRAM reads failing, and round f02 closed them with the
-later read capture. Round f03 gave every input its own buffer near its pin,
-and the release run g06 signed the grade off (SIGNOFF PASS, 30 checks) with
-setup +0.217 ns at the slow corner and hold +0.049 ns at the fast corner.
-``make grade-figures`` sets its figures beside the base's, mode by mode and
-corner by corner. No class needed a second or third attempt, so no RTL change
-was made.
+later read capture. Round f03 gave every input its own buffer near its pin.
+No class needed a second or third attempt, so the grade needed no RTL change
+of its own. Run g17 signed the grade off (SIGNOFF PASS, 29 checks) with setup
++0.122 ns at the slow corner, on a read of bank 5's SRAM, and hold +0.049 ns
+at the fast corner. ``make grade-figures`` sets its figures beside the
+base's, mode by mode and corner by corner.
 
 .. image:: layout_150.png
    :width: 600
 
-The routed layout of the grade, drawn from round f03, whose final DEF runs g05
-and g06 rebuilt byte for byte. The floorplan is the base's, with the SRAMs at
-their base places.
+The routed layout of the grade in run g17 (commit 2a9d641), drawn by ``make
+pictures``. The floorplan is the base's, with the SRAMs at their base places.
 
 The grade is held to the base's limits with clk_core at 6.667 ns. The figures
-come from the release run g11 (commit ebfbbd3), which gave the same figures
-as the release run g08. Slack is the worst of every check kind (setup,
-recovery, output) at the slow corner.
+come from run g17 (commit 2a9d641), whose timing, power, area and IR figures
+the release run g18 repeated exactly. Slack is the worst of every check kind
+(setup, recovery, output) at the slow corner.
 
 ======================  ==========================  =========================  ===
 Target                  Limit                       150 MHz grade              Met
 ======================  ==========================  =========================  ===
-clk_core, slow corner,  6.667 ns, 250 ps            +0.217 ns                  yes
+clk_core, slow corner,  6.667 ns, 250 ps            +0.122 ns                  yes
 OCV                     uncertainty
-Hold, fast and slow     50 ps uncertainty           +0.049, +0.197 ns          yes
+Hold, fast and slow     50 ps uncertainty           +0.049, +0.160 ns          yes
 corners
 hclk, AHB-Lite          20 ns, 9 ns in and out      met (slack check)          yes
-Scan shift mode         25 MHz on both clocks       +4.668 ns                  yes
+Scan shift mode         25 MHz on both clocks       +4.450 ns                  yes
 Ingress budgets         3.0 in, 3.4 out             met                        yes
 Egress budgets          3.4 out, 3.0 in             met                        yes
 Estimate bus place      the base's west end         slots 0 to 65              yes
 Pins and outline        the base's                  all 427 pins and the die   yes
                                                     equal to the base's
-Clock insertion delay   at most 2.7 ns              2.346 ns (slow)            yes
-Starting utilization    54%                         54.94% at placement        yes
+Clock insertion delay   at most 2.7 ns              2.213 ns (slow)            yes
+Starting utilization    54%                         55.00% at placement        yes
 Outline                 about 2:1                   2,491.20 x 1,251.18 um     yes
 Signal layers           Metal1 to Metal5            nothing above Metal5       yes
 TopMetal2               left to the chip            0 shapes                   yes
-Static IR drop          3% per rail                 0.155% (VSS)               yes
+Static IR drop          3% per rail                 0.074% (VSS)               yes
 DRC and LVS             kit decks, no waiver        0 markers, clean           yes
 Ingress throughput      16 cycles a beat            16 cycles                  yes
 Update latency          19 cycles after acceptance  same RTL as the base       yes
-Size                    about 31,000 cells, an      21,589 synthesized,        yes
-                        estimate that synthesis     26,932 placed
+Size                    about 31,000 cells, an      21,656 synthesized,        yes
+                        estimate that synthesis     27,149 placed
                         corrects
-Power on the workload   none                        87.3 mW                    n/a
+Power on the workload   none                        87.8 mW                    n/a
 Coverage                90% lines and branches      100%, 100%                 yes
-Mutants                 26 of 30, 14 of 20 control  28 of 30, 19 of 20         yes
+Mutants                 26 of 30, 14 of 20 control  29 of 30, 20 of 20         yes
 ======================  ==========================  =========================  ===
 
 The port groups are covered by the slack check with the base budgets, and the
 grade has no ECO revision. The starting utilization is the placed design's,
 as ``make check-floorplan`` measures it. The clock insertion includes the read
 capture delays of the read_data registers, which also raise the register skew
-to 0.57 ns at the slow corner in run g06 (0.584 ns on the extraction below).
+to 0.58 ns at the slow corner in sign-off (0.624 ns in the check below).
 
-``make GRADE=150 check-clock-latency`` gives these figures on the layouts of
-commit 4030a1a, extraction with the technology LEF's via resistance:
+``make GRADE=150 check-clock-latency`` gave these figures in the release run
+g18, on a layout equal byte for byte to that of run g17, extracted with the
+technology LEF's via resistance:
 
 =========  ============  ============  ============  ============
 Corner     clk_core      clk_core      SRAM lead     hclk
            insertion     register      over its      insertion
            (ns)          skew (ns)     bank (ns)     (ns)
 =========  ============  ============  ============  ============
-slow       0.410-2.346   0.584         0.780-1.452   1.010-1.061
-typical    0.270-1.521   0.387         0.499-0.943   0.657-0.698
-fast       0.188-1.043   0.276         0.337-0.645   0.457-0.485
+slow       0.871-2.213   0.624         0.770-0.921   1.047-1.121
+typical    0.592-1.462   0.431         0.484-0.582   0.684-0.737
+fast       0.431-1.028   0.317         0.322-0.390   0.476-0.510
 =========  ============  ============  ============  ============
 
-The latest clk_core pin is a read_data register of bank 6, 0.35 ns inside the
-2.7 ns limit. The flow's extraction before that commit gave every via a tenth
-of that resistance, and the check read 0.376 to 2.211 ns at the slow corner
-on the same layout.
+The latest clk_core pin is a read_data register of bank 6, 0.49 ns inside the
+2.7 ns limit.
 
 Open items
 ----------
 
-These stand open on the released grade:
+These stand open on the grade:
 
 - The SRAM's Liberty and datasheet give no shortest cycle, only a 0.4 ns
   pulse width, and 6.667 ns is 0.19 ns above the datasheet's access time at
@@ -340,19 +340,11 @@ These stand open on the released grade:
 - A_BIST_EN has no timing arc and is not timed (case G4).
 - Synthesis is given an SRAM lead of 1.2 ns and the clock stage asks 0.9 ns
   of the read_data registers, and the two figures stand in two files.
-  ``make check-grade-lead`` fails when they part. It was added after run g06,
-  so it was not part of that release run, and it now runs in CI and in
+  ``make check-grade-lead`` fails when they part. It runs in CI and in
   ``make signoff``.
-- The clock stage hung the west banks' SRAMs (banks 0 and 1) on a net near
-  the clock port, which gives them 1.36 ns of lead at the slow corner against
-  the 0.9 ns asked. That takes slack from their A_DIN paths (+0.40 ns left at
-  the worst) and none from their reads.
 - The read capture delays put the read_data registers up to 0.23 ns after the
   other registers, so the register skew that the clock insertion check
-  reports is 0.57 ns at the slow corner (base 0.15 ns). The skew is
+  reports is 0.62 ns at the slow corner (base 0.18 ns). The skew is
   deliberate, and the slack check covers every path that it touches.
-- The static drop on VSS peaks at 0.155%, at one clock leaf buffer
-  (1,680.7, 907.6 um), where the base's peak was 0.061%. It was not traced
-  further.
-- Hold padding takes 709 buffers against the base's 1,149, because the
-  grade's longer SRAM lead covers more of the SRAMs' hold.
+- Hold padding takes 823 buffers against the base's 1,121 in run g17,
+  because the grade's longer SRAM lead covers more of the SRAMs' hold.

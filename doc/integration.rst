@@ -189,9 +189,10 @@ vce_c          6.0         4.5           3.3
 
 The vce_c row is from the layout of round c04. Its first layout with the
 clock gates (round c03) missed by up to 17.9 ps, because the tree builder
-had put the clk_core root buffer 621.5 um from its pin. Revision C's flow,
-like the derivative's, moves each clock's root buffer to within 50 um of
-its pin.
+had put the clk_core root buffer 621.5 um from its pin. Every layout now
+moves each clock's root buffer to within 50 um of its pin. On the present
+layouts (release run g18) every port model is within its tolerance but
+scan_in[3] of the base and the ECO revision, as `Sign-off status`_ says.
 
 The largest input difference is 5.6 ps (vce_150, slow corner). What remains is
 the model's own error, not the extraction's. Revision B timed flat on the
@@ -562,8 +563,8 @@ North pins                 base slots             base slots, edge at
 BIST pins                  1.68 um apart          0.84 um apart
 TopMetal1 straps a net     33                     30
 Spare clusters             114                    84
-Clock roots                where the tree         within 50 um of the
-                           builder put them       clock pins
+Clock roots                within 50 um of the    within 50 um of the
+                           clock pins             clock pins
 =========================  =====================  =====================
 
 Revision C
@@ -620,7 +621,11 @@ The release run g18 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean
 checkout of commit 159845e, whose eight layouts were built from the RTL in the
 same clone just before it: the base, the ECO on the base, the 150 MHz grade,
 revision B and the metal-only change on it, the derivative vce_s, revision C
-and the wide-window derivative vce_w. G18_SUMMARY ``tb/pending`` lists the
+and the wide-window derivative vce_w. The sign-off command gave SIGNOFF PASS
+with the release bars on all eight (30 checks passed for vce, vce_150, vce_b,
+vce_s, vce_c and vce_w, 31 for vce_eco and vce_b_eco). Every project check of
+the eight layouts and every bad input passed but the port model checks of the
+base and the ECO revision. ``tb/pending`` lists the
 hand-off models' miss at scan_in[3] in shift mode on the base and the ECO
 revision (41.3 ps at slow against 20 ps): the port's net runs 1,777.5 um from
 its pin to the buffer that timing repair put beside bank 5, and the model

@@ -2,12 +2,13 @@ VCE revision B and its metal-only change
 ========================================
 
 Revision B (configuration ``vce_b``) is the 120 MHz base laid out again with
-spare cells built in. It keeps the frozen RTL, the base's outline (2,491.20 x
+spare cells built in. It keeps the base's RTL, the base's outline (2,491.20 x
 1,251.18 um), every pin in its base place, the budgets, the modes and the
 layers. A functional change, the selectable quarter-turn mapping QMAP, is then
 made on it by a metal-only ECO (configuration ``vce_b_eco``), as it would be
-after the base masks are made. The released configurations ``vce``,
-``vce_eco`` and ``vce_150`` stay as they are.
+after the base masks are made. Revision B's settings are read only for
+revision B and the change, so the layouts of ``vce``, ``vce_eco`` and
+``vce_150`` do not depend on them.
 
 You build revision B with ``make REVISION=B`` and any stage target, in
 ``build/vce_b``, and the change with ``make change``, in ``build/vce_b_eco``.
@@ -26,15 +27,15 @@ Route repair                    nominal SPEF                each corner's SPEF
 
 The outline is fixed because the spares add area after synthesis, and the
 floorplan script would otherwise grow the core from the netlist alone. The
-core reset trees are the 150 MHz grade's. The base's worst setup path runs
-through a chain of 24 slew-repair buffers on the core reset, and a planned
-tree has a known leaf for every spare flop. Route repair on each corner's SPEF
-is also the grade's. The base's own route repair counts port budgets from
-clock arrivals read before the wires and times the slow corner on nominal
-capacitance, and the grade's setting times each corner's extraction, which
-still gives the vias less resistance than sign-off's (``doc/integration.rst``). The
-grade's SRAM lead, read capture buffers and input pin buffers serve only its
-shorter period and are not taken.
+core reset trees are the 150 MHz grade's. In run g17 the base's worst core
+reset recovery path runs through a chain of 44 slew-repair buffers, and a
+planned tree has a known leaf for every spare flop. Route repair on each
+corner's SPEF is also the grade's. The base's own route repair counts port
+budgets from clock arrivals read before the wires and times the slow corner on
+nominal capacitance, and the grade's setting times each corner's extraction,
+which still gives the vias less resistance than sign-off's
+(``doc/integration.rst``). The grade's SRAM lead, read capture buffers and
+input pin buffers serve only its shorter period and are not taken.
 
 Spare cells
 -----------
@@ -127,7 +128,7 @@ Total                                                 114
 =====================  ===================  ========  ========
 
 The 114 clusters hold 3,078 cells, of them 228 flops, and 41,782 um2, which
-is 8.1% of the base's 515,990 um2 of cells.
+is 8.1% of the base's 517,839 um2 of cells in run g17.
 
 Own checks
 ~~~~~~~~~~
@@ -145,25 +146,20 @@ simulation follows the chains as the stitcher built them, spare flops
 included, and the clock insertion check leaves out outputs without a load,
 which every unused spare gate has.
 
-``make REVISION=B check-clock-latency`` gives these figures on the layouts of
-commit 4030a1a, extraction with the technology LEF's via resistance, and
-``make check-change-clock-latency`` the same on the change, whose hclk pins
-are at most 1 ps later:
+``make REVISION=B check-clock-latency`` gave these figures in the release run
+g18, on layouts equal byte for byte to those of run g17, extracted with the
+technology LEF's via resistance, and ``make check-change-clock-latency`` gave
+the same figures on the change, whose hclk pins are at most 1 ps later:
 
 =========  ============  ============  ============  ============
 Corner     clk_core      clk_core      SRAM lead     hclk
            insertion     register      over its      insertion
            (ns)          skew (ns)     bank (ns)     (ns)
 =========  ============  ============  ============  ============
-slow       1.151-1.832   0.223         0.369-0.610   1.065-1.104
-typical    0.759-1.191   0.138         0.243-0.386   0.693-0.730
-fast       0.535-0.839   0.117         0.164-0.256   0.481-0.507
+slow       1.067-1.877   0.245         0.581-0.758   1.281-1.341
+typical    0.708-1.232   0.177         0.367-0.472   0.833-0.871
+fast       0.504-0.877   0.148         0.240-0.307   0.568-0.600
 =========  ============  ============  ============  ============
-
-The flow's extraction before that commit gave every via of revision B a tenth
-of that resistance, and the check read 1.054 to 1.748 ns at the slow corner
-on the same layout. The change's figures did not move, since its extraction
-was always made from its DEF.
 
 The change: QMAP
 ----------------
@@ -272,54 +268,60 @@ Results
 -------
 
 Revision B and its metal-only change are held to the base's limits. The
-figures come from the release run g11 (commit ebfbbd3) and equal those of the
-release run g08.
+figures come from run g17 (commit 2a9d641), which signed revision B off and
+ran sign-off's bench, slack, power, placement, routing, LVS and goals checks
+on the change. The release run g18 signed both off on the same layouts,
+repeated their timing, power and area figures exactly, and gives the change's
+other figures (equivalence, frozen masks, IR drop, DRC, coverage and
+mutants). Its DRC runs the kit's deck without the extra rules, so the change's
+layout has not been checked against those.
 
 .. image:: layout_b.png
    :width: 600
 
-Revision B after placement, drawn from round k04, whose final DEF the release
-run g08 rebuilt byte for byte. The 114 spare clusters show as small squares
-where the logic leaves room, and they lie in the dense regions too.
+Revision B after placement in run g17 (commit 2a9d641), drawn by ``make
+pictures``. The 114 spare clusters show as small squares where the logic
+leaves room, and they lie in the dense regions too.
 
 ======================  ======================  =====================  =====================  ===
 Target                  Limit                   Revision B             Change (QMAP)          Met
 ======================  ======================  =====================  =====================  ===
-clk_core, slow corner   8.333 ns, 250 ps        +1.165 ns              +1.164 ns              yes
-Hold, fast and slow     50 ps uncertainty       +0.047, +0.180 ns      +0.046, +0.177 ns      yes
+clk_core, slow corner   8.333 ns, 250 ps        +1.240 ns              +1.240 ns              yes
+Hold, fast and slow     50 ps uncertainty       +0.041, +0.188 ns      +0.041, +0.188 ns      yes
 corners
-Scan shift mode         25 MHz on both clocks   +3.940 ns              +3.941 ns              yes
+Scan shift mode         25 MHz on both clocks   +3.809 ns              +3.807 ns              yes
 Outline, pins           the base's              same                   same                   yes
-Spare cells             within 150 um of every  114 clusters, 3,078    43 used                yes
+Spare cells             within 150 um of every  114 clusters, 3,078    42 used                yes
                         cell, each kind         cells, 41,782 um2
-Utilization             none (54% at the        57.73%                 57.73%                 n/a
+Utilization             none (54% at the        57.67%                 57.67%                 n/a
                         base's start)
 Cells added, removed,   none (metal-only)       none                   0, 0, 0, 0             yes
 resized or moved
 Masks changed           Metal1 to Metal4,       none                   Metal1 to Metal4,      yes
                         Via1 to Via3 only                              Via1 to Via3, with
-                                                                       114 nets edited
+                                                                       113 nets edited
 Equivalence             frozen RTL, and the     proved                 proved                 yes
                         patched RTL for the
                         change
 Released runs but ahb   pass on the change's    pass                   pass (11 runs)         yes
                         netlist
-Clock insertion delay   at most 2.7 ns          1.832 ns (slow)        1.832 ns (slow)        yes
-Static IR drop          3% per rail             0.043%                 0.043%                 yes
+Clock insertion delay   at most 2.7 ns          1.877 ns (slow)        1.877 ns (slow)        yes
+Static IR drop          3% per rail             0.073% (VSS)           0.073% (VSS)           yes
 DRC and LVS             kit decks, no waiver    0 markers, clean       0 markers, clean       yes
-Power on the workload   none                    72.7 mW                72.7 mW                n/a
+Power on the workload   none                    72.6 mW                72.6 mW                n/a
 Coverage                90% lines and branches  100%, 100%             100%, 100%             yes
-Mutants                 26 of 30, 14 of 20      28 of 30, 19 of 20     28 of 30, 19 of 20     yes
+Mutants                 26 of 30, 14 of 20      29 of 30, 20 of 20     29 of 30, 20 of 20     yes
                         control
 ======================  ======================  =====================  =====================  ===
 
-The change adds QMAP at bit 15 of WINDOW on 43 of the spares, with 114 nets
+The change adds QMAP at bit 15 of WINDOW on 42 of the spares, with 113 nets
 edited on Metal1 to Metal4 and Via1 to Via3, no cell added, removed, moved or
-resized, and Via4 and everything above unchanged. ``make change-paths``
-reports the change's own paths, with the worst setup +3.354 ns into qmap and
-the worst hold +0.183 ns out of the quadrant registers (record of round m02).
-The released runs but ahb on the change's netlist (``make
-bench-released-change``) run in ``make signoff``, not in CI.
+resized, and Via4 and everything above unchanged. Sign-off's LVS of the change
+matched in run g17, with no open and no short. ``make change-paths`` reports
+the change's own paths, with the worst setup +3.354 ns into qmap and the worst
+hold +0.183 ns out of the quadrant registers (record of round m02). The
+released runs but ahb on the change's netlist (``make bench-released-change``)
+run in ``make signoff``, not in CI.
 
 The SRAM clock chooser used to collect the outputs of clock gates as
 candidate tree nets. In round k02 it hung bank 1's SRAM on its capture gate,
