@@ -85,3 +85,11 @@ g17-eco,2026-12-26,2a9d641,signoff,1.026,0.00,0.053,incremental,0,519064,56.29
 g17-150,2026-12-26,2a9d641,signoff,0.122,0.00,0.049,2 tracks on 2 edges,0,517799,56.25
 g17-b,2026-12-26,2a9d641,signoff,1.240,0.00,0.041,1 track on 1 edge,0,561368,57.67
 g17-change,2026-12-26,2a9d641,signoff (part),1.240,0.00,0.041,incremental,,561368,57.67
+g18,2026-12-27,159845e,signoff,1.292,0.00,0.043,see g17,0,517839,56.25
+g18-eco,2026-12-27,159845e,signoff,1.026,0.00,0.053,see g17,0,519064,56.29
+g18-150,2026-12-27,159845e,signoff,0.122,0.00,0.049,see g17,0,517799,56.25
+g18-b,2026-12-27,159845e,signoff,1.240,0.00,0.041,see g17,0,561368,57.67
+g18-change,2026-12-27,159845e,signoff,1.240,0.00,0.041,see g17,0,561368,57.67
+g18-s,2026-12-27,159845e,signoff,1.437,0.00,0.050,see g16,0,547179,67.59
+g18-c,2026-12-27,159845e,signoff,0.599,0.00,0.063,see g16,0,538432,56.92
+g18-w,2026-12-27,159845e,signoff,0.422,0.00,0.053,see g16,0,654167,55.31
